@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+The plan of vgw_slice was reviewed against the requirements alone. The
+review traced concrete cases through it in normal operation, at its limits
+and across mode changes, recomputed its budgets, and kept only faults it
+could show with a failing case. Each case was confirmed with the plan's own
+figures before the plan was changed, and no requirement was relaxed. Cases
+R1 to R9 come from that review, and S1 to S3 from a second review of the
+changed plan.
+
+The review confirmed these parts of the plan: the macro area of 16,741 um2
+against the LEF views, the row layouts, the pins of each edge against its
+tracks, the port budgets against the mean clock arrival, the dependent read
+from the VNI hit to the attribute address in one cycle, 20,480 March C-
+cycles against 22,000, 84 boundary cells in each of the 16 chains, the
+25 mW macro charge and its 2.4% IR equivalent, and the skew of the port
+registers.
+
+None of the tests and checks named below exists yet, and none has been
+run. This holds for the testbench runs (named by their ``+test`` plusarg),
+the RTL assertions, the floorplan check script, the records in runs/, the
+four-state simulation and the wrapper netlist simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 29 29
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each direction had its own schedule. With a decapsulation packet at
+       cycle 0 and an encapsulation packet at cycle 2, both meter requests
+       went out together, both responses and both results were due in one
+       cycle, and ``u_attr`` needed two reads in one cycle.
+     - high
+     - A single schedule for both directions, which gives every macro, the
+       meter port and the result queue one fixed offset per packet.
+     - RTL assertions: one meter request per cycle, one access per macro per
+       cycle, every table access granted within two cycles. ``+test=mixed``,
+       with the directions interleaved at full rate and table writes.
+   * - R2
+     - Registered ``egr_ready`` and ``rep_ready`` reached the core a cycle
+       late, so a beat on offer was replaced while the receiver stalled. A
+       registered ``ing_ready`` still stood high in the cycle after a one-beat
+       packet and took a second one.
+     - high
+     - The two ready pins drive the enables of the output and skid registers
+       without a register, and each has its own observe cell. ``ing_ready``
+       drops for a cycle after every one-beat packet.
+     - Testbench assertions on outputs held under low ready and on first beats
+       two cycles apart. ``+test=mixed`` (ready random in every cycle),
+       ``+test=min_encap`` (one-beat frames back to back).
+   * - R3
+     - Descriptors were formed before the meter had decided, and a long low
+       ``rep_ready`` did not stop ingress, so descriptors could be lost or
+       issued for packets that were later dropped. An encapsulation flood
+       never read its bitmap.
+     - high
+     - A descriptor is queued at the decision and only for a forwarded flood.
+       Every packet that may flood claims a replication credit with its first
+       beat. Both directions read the bitmap.
+     - ``+test=flood_stall`` (``rep_ready`` held low for 1,000 cycles during
+       flooding) and ``+test=meter_red`` (floods metered red), with the
+       scoreboard accounting for every descriptor.
+   * - R4
+     - Under an IPv6 header or 32 bytes of options a 64-byte frame needs three
+       egress beats, so neither one packet in two cycles nor the 16-cycle
+       latency could be met or measured as written.
+     - medium
+     - The packet rate now applies where both sides of a packet fit in two
+       beats, the latency to a packet that finds the slice idle, and each
+       figure names its traffic.
+     - ``+test=workload`` (bytes per cycle and latency), ``+test=min_encap``
+       and ``+test=min_decap`` (cycles per packet), judged against the goals
+       in the specification's limits.
+   * - R5
+     - The template length was taken at lookup and the option row at dequeue.
+       A rewrite falling between the two produced a header with lengths from
+       one template and options from another.
+     - medium
+     - Length and row are read in one cycle and travel together in the result
+       queue.
+     - ``+test=rewrite``, which rewrites templates while packets that use them
+       are held back by egress, and accepts only the complete old or the
+       complete new template in each packet.
+   * - R6
+     - In WS_EXTEST the shared boundary cells kept capturing on every ``wrck``
+       edge during Update and Idle, because a scan flop cannot hold, and the
+       shifted pattern was lost. With ``wrck`` stopped, ``wrstn`` could not
+       clear the WIR, which might then hold a test instruction.
+     - high
+     - Each clock mux is followed by a clock gate that opens only with
+       ``shiftwr`` or ``capturewr``. The WIR flops have an asynchronous clear
+       from ``wrstn``.
+     - Wrapper netlist simulation of WS_EXTEST with ``wrck`` free-running
+       through Update and Idle. Four-state simulation in which the WIR and the
+       clock mux selects are known while ``wrstn`` is low and before the first
+       ``wrck`` edge. ``+test=reset_wrapper``.
+   * - R7
+     - ``presetn`` cleared configuration registers in the ``pclk`` domain that
+       the datapath used directly, so a packet in flight could leave with a
+       zero source address, and the crossing followed no safe scheme.
+     - high
+     - The configuration lives in the ``clk`` domain and is written over the
+       qualified handshake. ``presetn`` resets the APB front end only.
+     - ``+test=reset_apb`` (``presetn`` alone during traffic, packets
+       unaffected, configuration read back afterwards). The sign-off crossing
+       check with every crossing listed.
+   * - R8
+     - At 167 um the VNI macros were taller than the 128 um upper half of the
+       west arm and would have reached about 53 um into the south-west
+       quarter.
+     - medium
+     - The VNI pair forms one column through both west quarters, inset from
+       the west edge behind the ingress strip.
+     - Floorplan check script (regions, orientation, pins facing channels).
+       Layout picture in runs/.
+   * - R9
+     - Sizing the outline from the netlist before scan gave about 52% at the
+       start and 54 to 57% at the end, and about 1,200 macro inputs failed
+       hold at FF by about 14 ps.
+     - medium
+     - S is taken from the netlist with scan flops at 50%, near 265 um. The
+       macros are clocked about 50 ps early, and the channels leave room for
+       hold cells.
+     - Floorplan check script (utilization at the floorplan). Count of hold
+       buffers on macro inputs after the clock tree, recorded in runs/.
+   * - S1
+     - A reset pin that asserts asynchronously reaches synchronously reset
+       flops at different times, which can tear a staged APB access or a macro
+       write.
+     - high
+     - Every reset synchronizer ends in two ordinary flops, so the reset seen
+       by the logic changes only at an edge of its own clock.
+     - ``+test=reset_core`` and ``+test=reset_apb`` (one reset at a time
+       during traffic, with an access in the first cycle after its release),
+       the four-state simulation and the sign-off crossing check.
+   * - S2
+     - A flood in the encapsulation direction (``ing_dest`` 1023) had no outer
+       destination, and its egress form was not defined.
+     - medium
+     - It leaves unmodified with a replication descriptor and skips the
+       next-hop check. The replicator sends the fabric copies back with a real
+       endpoint index.
+     - ``+test=mixed`` and ``+test=flood_stall`` (encapsulation floods among
+       other traffic), ``+test=exceptions`` (unmodified forwarding).
+   * - S3
+     - With six replication credits and a 13-cycle credit loop only six
+       flooded packets pass in 13 cycles, short of one packet every two
+       cycles.
+     - medium
+     - Eight replication queue entries and credits. The cycles-per-packet runs
+       gain minimum-size flooded packets.
+     - ``+test=min_encap`` and ``+test=min_decap`` with flooded packets,
+       through ``FIGURE cycles_per_packet``.

@@ -1,0 +1,89 @@
+module vgw_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 8
+) (
+  input logic clk,
+  input logic rst,
+  input logic push,
+  input logic [WIDTH-1:0] push_data,
+  input logic pop,
+  output logic not_empty,
+  output logic [WIDTH-1:0] head
+);
+
+  // The head entry is a register of its own, so the consumer sees flops and
+  // the storage behind it holds the other DEPTH - 1 entries.
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE);
+
+  logic [STORE-1:0][WIDTH-1:0] entries;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0] stored;
+  logic head_free;
+  logic store_push;
+  logic store_pop;
+  logic [WIDTH-1:0] stored_head;
+
+  assign head_free = !not_empty || pop;
+  assign store_pop = head_free && stored != '0;
+  assign store_push = push && !(head_free && stored == '0);
+
+  // storage
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE; i++) begin
+      if (store_push && write_pointer == POINTER_BITS'(i)) begin
+        entries[i] <= push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (store_push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(STORE - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (store_pop) begin
+        read_pointer <= read_pointer == POINTER_BITS'(STORE - 1) ? '0 : read_pointer + 1'b1;
+      end
+      if (store_push && !store_pop) begin
+        stored <= stored + 1'b1;
+      end else if (store_pop && !store_push) begin
+        stored <= stored - 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    stored_head = '0;
+    for (int i = 0; i < STORE; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        stored_head = entries[i];
+      end
+    end
+  end
+
+  // head register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      not_empty <= 1'b0;
+    end else if (head_free) begin
+      not_empty <= stored != '0 || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head <= stored != '0 ? stored_head : push_data;
+    end
+  end
+
+  // credits keep the queue from overflowing
+  assert property (@(posedge clk) disable iff (rst) !(store_push && !store_pop && stored == (POINTER_BITS + 1)'(STORE)));
+  assert property (@(posedge clk) disable iff (rst) !(pop && !not_empty));
+
+endmodule

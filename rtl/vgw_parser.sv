@@ -1,0 +1,460 @@
+module vgw_parser
+  import vgw_pkg::*;
+#(
+  parameter int OPT_BYTES = 32
+) (
+  input  logic clk,
+  input  logic rst,
+  input  config_t cfg,
+
+  input  logic beat_valid,
+  input  logic beat_sop,
+  input  logic beat_eop,
+  input  logic [6:0] beat_bytes,
+  input  ing_desc_t beat_desc,
+  input  logic [BEAT_BITS-1:0] beat_data,
+
+  output logic early_valid,
+  output pkt_early_t early,
+  output logic late_valid,
+  output pkt_late_t late
+);
+
+  localparam int WORDS = OPT_BYTES / 4;
+  localparam int WALK_STAGES = 4;
+  localparam int STEP = (WORDS + WALK_STAGES - 1) / WALK_STAGES;
+  localparam int WINDOW_BYTES = 2 * BEAT_BYTES;
+  localparam int PADDED_BYTES = WINDOW_BYTES + BEAT_BYTES + 16;
+  localparam int PLACES = 6;
+
+  // outer headers at the six Ethernet and IP length pairs
+  localparam int L2_AT [PLACES] = '{14, 14, 18, 18, 22, 22};
+  localparam int UDP_AT [PLACES] = '{34, 54, 38, 58, 42, 62};
+
+  function automatic logic [BEAT_BITS-1:0] keep_bytes(input logic [BEAT_BITS-1:0] data, input logic eop,
+                                                       input logic [6:0] bytes);
+    logic [BEAT_BITS-1:0] kept;
+    for (int n = 0; n < BEAT_BYTES; n++) begin
+      if (~eop | (7'(n) < bytes)) begin
+        kept[8*n +: 8] = data[8*n +: 8];
+      end else begin
+        kept[8*n +: 8] = 8'd0;
+      end
+    end
+    return kept;
+  endfunction
+
+  function automatic logic is_tag(input logic [15:0] ethertype);
+    return (ethertype == 16'h8100) | (ethertype == 16'h88A8);
+  endfunction
+
+  // first beat and ethernet decode
+  logic first_beat;
+  logic [BEAT_BITS-1:0] beat_kept;
+  logic [15:0] type_at_12;
+  logic [15:0] type_at_16;
+  logic [15:0] type_at_20;
+  logic [2:0] l2_next;
+  logic [15:0] ethertype_next;
+
+  always_comb begin
+    first_beat = beat_valid & beat_sop;
+    beat_kept = keep_bytes(beat_data, beat_eop, beat_bytes);
+    type_at_12 = {beat_kept[8*12 +: 8], beat_kept[8*13 +: 8]};
+    type_at_16 = {beat_kept[8*16 +: 8], beat_kept[8*17 +: 8]};
+    type_at_20 = {beat_kept[8*20 +: 8], beat_kept[8*21 +: 8]};
+    if (~is_tag(type_at_12)) begin
+      l2_next = 3'b001;
+      ethertype_next = type_at_12;
+    end else if (~is_tag(type_at_16)) begin
+      l2_next = 3'b010;
+      ethertype_next = type_at_16;
+    end else begin
+      l2_next = 3'b100;
+      ethertype_next = type_at_20;
+    end
+  end
+
+  logic first_wait;
+  logic first_eop;
+  logic [BEAT_BITS-1:0] first_data;
+  ing_desc_t first_desc;
+  logic [2:0] first_l2;
+  logic [15:0] first_ethertype;
+  logic first_ipv4;
+  logic first_ipv6;
+  logic fire;
+
+  assign fire = first_wait & (first_eop | (beat_valid & ~beat_sop));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_wait <= 1'b0;
+    end else if (first_beat) begin
+      first_wait <= 1'b1;
+    end else if (fire) begin
+      first_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      first_eop <= beat_eop;
+      first_data <= beat_kept;
+      first_desc <= beat_desc;
+      first_l2 <= l2_next;
+      first_ethertype <= ethertype_next;
+      first_ipv4 <= ethertype_next == 16'h0800;
+      first_ipv6 <= ethertype_next == 16'h86DD;
+    end
+  end
+
+  // two-beat window, zero past the packet
+  logic [BEAT_BITS-1:0] second_data;
+  logic [7:0] win [PADDED_BYTES];
+  logic [PLACES-1:0] place;
+
+  always_comb begin
+    if (first_eop) begin
+      second_data = '0;
+    end else begin
+      second_data = keep_bytes(beat_data, beat_eop, beat_bytes);
+    end
+    for (int i = 0; i < PADDED_BYTES; i++) begin
+      if (i < BEAT_BYTES) begin
+        win[i] = first_data[8*i +: 8];
+      end else if (i < WINDOW_BYTES) begin
+        win[i] = second_data[8*(i - BEAT_BYTES) +: 8];
+      end else begin
+        win[i] = 8'd0;
+      end
+    end
+    for (int k = 0; k < PLACES; k++) begin
+      place[k] = first_l2[k / 2] & ((k % 2 == 0) ? first_ipv4 : first_ipv6);
+    end
+  end
+
+  // ip header fields
+  logic [7:0] ip_byte0;
+  logic [7:0] ip_byte1;
+  logic [7:0] ip_byte6;
+  logic [7:0] ip_byte7;
+  logic [7:0] ip_byte9;
+  logic [31:0] ipv4_source;
+  logic [31:0] ipv4_destination;
+  logic [31:0] ipv4_ports;
+  logic [127:0] ipv6_source;
+  logic [127:0] ipv6_destination;
+  logic [31:0] ipv6_ports;
+
+  always_comb begin
+    ip_byte0 = '0;
+    ip_byte1 = '0;
+    ip_byte6 = '0;
+    ip_byte7 = '0;
+    ip_byte9 = '0;
+    ipv4_source = '0;
+    ipv4_destination = '0;
+    ipv4_ports = '0;
+    ipv6_source = '0;
+    ipv6_destination = '0;
+    ipv6_ports = '0;
+    for (int m = 0; m < 3; m++) begin
+      if (first_l2[m]) begin
+        ip_byte0 = ip_byte0 | win[14 + 4*m];
+        ip_byte1 = ip_byte1 | win[15 + 4*m];
+        ip_byte6 = ip_byte6 | win[20 + 4*m];
+        ip_byte7 = ip_byte7 | win[21 + 4*m];
+        ip_byte9 = ip_byte9 | win[23 + 4*m];
+        for (int n = 0; n < 4; n++) begin
+          ipv4_source[31 - 8*n -: 8] = ipv4_source[31 - 8*n -: 8] | win[26 + 4*m + n];
+          ipv4_destination[31 - 8*n -: 8] = ipv4_destination[31 - 8*n -: 8] | win[30 + 4*m + n];
+          ipv4_ports[31 - 8*n -: 8] = ipv4_ports[31 - 8*n -: 8] | win[34 + 4*m + n];
+          ipv6_ports[31 - 8*n -: 8] = ipv6_ports[31 - 8*n -: 8] | win[54 + 4*m + n];
+        end
+        for (int n = 0; n < 16; n++) begin
+          ipv6_source[127 - 8*n -: 8] = ipv6_source[127 - 8*n -: 8] | win[22 + 4*m + n];
+          ipv6_destination[127 - 8*n -: 8] = ipv6_destination[127 - 8*n -: 8] | win[38 + 4*m + n];
+        end
+      end
+    end
+  end
+
+  // udp and tunnel header fields
+  logic [15:0] udp_port;
+  logic [7:0] tunnel_byte0;
+  logic [15:0] tunnel_protocol;
+  logic [23:0] tunnel_vni;
+  logic [7:0] option_start;
+  logic [4:0] option_len [WORDS];
+  logic option_critical [WORDS];
+  logic [WORDS:0] dmac_group [PLACES];
+
+  always_comb begin
+    udp_port = '0;
+    tunnel_byte0 = '0;
+    tunnel_protocol = '0;
+    tunnel_vni = '0;
+    option_start = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      option_len[w] = '0;
+      option_critical[w] = 1'b0;
+    end
+    for (int k = 0; k < PLACES; k++) begin
+      if (place[k]) begin
+        udp_port = udp_port | {win[UDP_AT[k] + 2], win[UDP_AT[k] + 3]};
+        tunnel_byte0 = tunnel_byte0 | win[UDP_AT[k] + 8];
+        tunnel_protocol = tunnel_protocol | {win[UDP_AT[k] + 10], win[UDP_AT[k] + 11]};
+        tunnel_vni = tunnel_vni | {win[UDP_AT[k] + 12], win[UDP_AT[k] + 13], win[UDP_AT[k] + 14]};
+        option_start = option_start | 8'(UDP_AT[k] + 16);
+        for (int w = 0; w < WORDS; w++) begin
+          option_len[w] = option_len[w] | win[UDP_AT[k] + 16 + 4*w + 3][4:0];
+          option_critical[w] = option_critical[w] | win[UDP_AT[k] + 16 + 4*w + 2][7];
+        end
+      end
+      for (int j = 0; j <= WORDS; j++) begin
+        dmac_group[k][j] = place[k] & win[UDP_AT[k] + 16 + 4*j][0];
+      end
+    end
+  end
+
+  // outer checks
+  logic ipv4_bad;
+  logic ipv6_bad;
+  logic ip_ok;
+  logic exc_ip;
+  logic udp_on;
+  logic vxlan;
+  logic geneve;
+  logic exc_port;
+  logic vxlan_on;
+  logic geneve_on;
+  logic exc_version;
+  logic geneve_ok;
+  logic [5:0] option_words;
+  logic options_long;
+  logic parsed;
+  logic [8:0] strip;
+  logic [8:0] inner_end;
+  logic length_short;
+  logic exc_inner_far;
+  logic walk_on;
+  logic bad_outer;
+  logic multicast;
+
+  always_comb begin
+    ipv4_bad = (ip_byte0[7:4] != 4'd4) | (ip_byte9 != 8'd17) | ip_byte6[5] | ({ip_byte6[4:0], ip_byte7} != 13'd0);
+    ipv6_bad = ip_byte0[7:4] != 4'd6;
+    ip_ok = (first_ipv4 & ~ipv4_bad) | (first_ipv6 & ~ipv6_bad);
+    if (first_ipv4) begin
+      exc_ip = ip_ok & (ip_byte0[3:0] != 4'd5);
+    end else begin
+      exc_ip = ip_ok & (ip_byte6 != 8'd17);
+    end
+    udp_on = ip_ok & ~exc_ip;
+    vxlan = udp_port == cfg.vxlan_port;
+    geneve = ~vxlan & (udp_port == cfg.geneve_port);
+    exc_port = udp_on & ~vxlan & ~geneve;
+    vxlan_on = udp_on & vxlan;
+    geneve_on = udp_on & geneve;
+    exc_version = geneve_on & (tunnel_byte0[7:6] != 2'd0);
+    geneve_ok = geneve_on & (tunnel_byte0[7:6] == 2'd0);
+    if (geneve_ok) begin
+      option_words = tunnel_byte0[5:0];
+    end else begin
+      option_words = 6'd0;
+    end
+    options_long = option_words > 6'(WORDS);
+    parsed = vxlan_on | (geneve_ok & ~options_long);
+    strip = {1'b0, option_start} + {1'b0, option_words, 2'b00};
+    inner_end = strip + 9'd14;
+    length_short = parsed & ({5'd0, inner_end} > first_desc.len);
+    exc_inner_far = parsed & (inner_end > 9'(WINDOW_BYTES));
+    walk_on = geneve_ok & ~options_long & (option_words != 6'd0);
+    bad_outer = ~(first_ipv4 | first_ipv6) |
+                (first_ipv4 & ipv4_bad) |
+                (first_ipv6 & ipv6_bad) |
+                (vxlan_on & ~tunnel_byte0[3]) |
+                (geneve_ok & (tunnel_protocol != 16'h6558)) |
+                length_short;
+    multicast = 1'b0;
+    for (int k = 0; k < PLACES; k++) begin
+      for (int j = 0; j <= WORDS; j++) begin
+        multicast = multicast | (dmac_group[k][j] & (option_words == 6'(j)));
+      end
+    end
+  end
+
+  // inner parse for encapsulation
+  logic inner_v4;
+  logic inner_v6;
+  logic [15:0] hash_base;
+  logic [15:0] hash_v4;
+  logic [15:0] hash_v6;
+  logic [15:0] entropy;
+  logic [1:0] ecn;
+
+  always_comb begin
+    inner_v4 = first_ipv4 & (ip_byte0[7:4] == 4'd4);
+    inner_v6 = first_ipv6 & (ip_byte0[7:4] == 4'd6);
+    hash_base = first_ethertype;
+    for (int n = 0; n < 6; n++) begin
+      hash_base = hash_base ^ {win[2*n], win[2*n + 1]};
+    end
+    hash_v4 = ipv4_source[31:16] ^ ipv4_source[15:0] ^
+              ipv4_destination[31:16] ^ ipv4_destination[15:0] ^
+              {8'd0, ip_byte9};
+    if ((ip_byte0[3:0] == 4'd5) & ((ip_byte9 == 8'd6) | (ip_byte9 == 8'd17))) begin
+      hash_v4 = hash_v4 ^ ipv4_ports[31:16] ^ ipv4_ports[15:0];
+    end
+    hash_v6 = {8'd0, ip_byte6};
+    for (int n = 0; n < 8; n++) begin
+      hash_v6 = hash_v6 ^ ipv6_source[16*n +: 16] ^ ipv6_destination[16*n +: 16];
+    end
+    if ((ip_byte6 == 8'd6) | (ip_byte6 == 8'd17)) begin
+      hash_v6 = hash_v6 ^ ipv6_ports[31:16] ^ ipv6_ports[15:0];
+    end
+    entropy = hash_base;
+    ecn = 2'd0;
+    if (inner_v4) begin
+      entropy = entropy ^ hash_v4;
+      ecn = ip_byte1[1:0];
+    end
+    if (inner_v6) begin
+      entropy = entropy ^ hash_v6;
+      ecn = ip_byte1[5:4];
+    end
+  end
+
+  // early information
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      early.desc <= first_desc;
+      early.geneve <= geneve;
+      early.vni <= tunnel_vni;
+      if (first_ipv4) begin
+        early.src_addr <= {80'd0, 16'hFFFF, ipv4_source};
+      end else begin
+        early.src_addr <= ipv6_source;
+      end
+      early.strip_len <= strip[6:0];
+      early.inner_mcast <= multicast;
+    end
+  end
+
+  // option walk, a quarter of the words per cycle
+  typedef struct packed {
+    logic dir;
+    logic bad;
+    logic exc_ip;
+    logic exc_tunnel;
+    logic exc_options;
+    logic critical;
+    logic [15:0] entropy;
+    logic inner_ip;
+    logic [1:0] inner_ecn;
+    logic [5:0] words;
+    logic [WORDS-1:0] next;
+  } walk_t;
+
+  logic walk_valid [WALK_STAGES];
+  walk_t walk [WALK_STAGES];
+  logic [4:0] walk_len [WALK_STAGES][WORDS];
+  logic walk_critical [WALK_STAGES][WORDS];
+  walk_t walk_next [WALK_STAGES];
+
+  always_comb begin
+    for (int s = 0; s < WALK_STAGES; s++) begin
+      walk_next[s] = walk[s];
+      for (int w = s * STEP; w < (s + 1) * STEP; w++) begin
+        if (w < WORDS) begin
+          if (walk_next[s].next[w]) begin
+            if ({1'b0, 6'(w)} + 7'd1 + {2'b00, walk_len[s][w]} > {1'b0, walk[s].words}) begin
+              walk_next[s].bad = 1'b1;
+            end
+            if (walk_critical[s][w]) begin
+              walk_next[s].critical = 1'b1;
+            end
+            for (int t = w + 1; t < WORDS; t++) begin
+              if ((walk_len[s][w] == 5'(t - w - 1)) & (6'(t) < walk[s].words)) begin
+                walk_next[s].next[t] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < WALK_STAGES; s++) begin
+        walk_valid[s] <= 1'b0;
+      end
+      late_valid <= 1'b0;
+    end else begin
+      walk_valid[0] <= fire;
+      for (int s = 1; s < WALK_STAGES; s++) begin
+        walk_valid[s] <= walk_valid[s - 1];
+      end
+      late_valid <= walk_valid[WALK_STAGES - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      walk[0].dir <= first_desc.dir;
+      walk[0].bad <= bad_outer;
+      walk[0].exc_ip <= exc_ip;
+      walk[0].exc_tunnel <= exc_port | exc_version;
+      walk[0].exc_options <= (geneve_ok & options_long) | exc_inner_far;
+      walk[0].critical <= 1'b0;
+      walk[0].entropy <= entropy;
+      walk[0].inner_ip <= inner_v4 | inner_v6;
+      walk[0].inner_ecn <= ecn;
+      walk[0].words <= option_words;
+      walk[0].next <= WORDS'(walk_on);
+      walk_len[0] <= option_len;
+      walk_critical[0] <= option_critical;
+    end
+    for (int s = 1; s < WALK_STAGES; s++) begin
+      walk[s] <= walk_next[s - 1];
+      walk_len[s] <= walk_len[s - 1];
+      walk_critical[s] <= walk_critical[s - 1];
+    end
+  end
+
+  // late information, one reason in the order ip, tunnel, options, critical
+  walk_t last;
+
+  assign last = walk_next[WALK_STAGES - 1];
+
+  always_ff @(posedge clk) begin
+    late.entropy <= last.entropy;
+    late.inner_ip <= last.inner_ip;
+    late.inner_ecn <= last.inner_ecn;
+    late.malformed <= last.dir & last.bad;
+    if (~last.dir | last.bad) begin
+      late.exception <= EXC_NONE;
+    end else if (last.exc_ip) begin
+      late.exception <= EXC_IP;
+    end else if (last.exc_tunnel) begin
+      late.exception <= EXC_TUNNEL;
+    end else if (last.exc_options) begin
+      late.exception <= EXC_OPTIONS;
+    end else if (last.critical) begin
+      late.exception <= EXC_CRITICAL;
+    end else begin
+      late.exception <= EXC_NONE;
+    end
+  end
+
+endmodule

@@ -68,7 +68,7 @@ module vgw_encap
       l3[4] = result.udp_len[15:8];
       l3[5] = result.udp_len[7:0];
       l3[6] = 8'd17;
-      l3[7] = cfg.hop_limit;
+      l3[7] = result.hop_limit;
       for (int n = 0; n < 16; n++) begin
         l3[8 + n] = cfg.src_ipv6[127 - 8*n -: 8];
         l3[24 + n] = result.dst_addr[127 - 8*n -: 8];
@@ -82,12 +82,12 @@ module vgw_encap
       l3[2] = result.ip_len[15:8];
       l3[3] = result.ip_len[7:0];
       l3[6] = {1'b0, result.df, 6'd0};
-      l3[8] = cfg.hop_limit;
+      l3[8] = result.hop_limit;
       l3[9] = 8'd17;
       l3[10] = result.checksum[15:8];
       l3[11] = result.checksum[7:0];
       for (int n = 0; n < 4; n++) begin
-        l3[12 + n] = cfg.src_ipv4[31 - 8*n -: 8];
+        l3[12 + n] = result.src_ipv4[31 - 8*n -: 8];
         l3[16 + n] = result.dst_addr[31 - 8*n -: 8];
       end
       for (int n = 0; n < TAIL_BYTES; n++) begin

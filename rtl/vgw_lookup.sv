@@ -298,7 +298,7 @@ module vgw_lookup
       if (packet5.desc.dir) begin
         meter_candidate6 <= match5.vni_hit && (!match5.src_check || match5.source_hit) && match5.meter_en;
       end else begin
-        meter_candidate6 <= !packet5.desc.dest[9] && hop5.valid && cfg.meter_encap;
+        meter_candidate6 <= (packet5.flood || (!packet5.desc.dest[9] && hop5.valid)) && cfg.meter_encap;
       end
     end
   end

@@ -14,9 +14,9 @@ module vgw_slice_tb;
 
   // clocks and resets
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
 
   // ingress
   logic [511:0] ing_data = '0;
@@ -76,7 +76,7 @@ module vgw_slice_tb;
 
   // wrapper serial and parallel ports
   logic wrck = 1'b0;
-  logic wrstn = 1'b0;
+  logic wrstn = 1'b1;
   logic selectwir = 1'b0;
   logic shiftwr = 1'b0;
   logic capturewr = 1'b0;
@@ -535,6 +535,10 @@ module vgw_slice_tb;
           fail($sformatf("meter request %0d (ingress packet %0d): expected id %0d len %0d dir %0d, seen id %0d len %0d dir %0d",
                          meter_requests, request.id, request.bd, request.len, request.dir, mtr_req_id,
                          mtr_req_len, mtr_req_dir));
+        end
+        if (verbose && first_in_cycle[request.id] >= 0) begin
+          $display("meter request of ingress packet %0d loaded %0d edges after its first beat", request.id,
+                   cycle - first_in_cycle[request.id]);
         end
         meter_slot[(meter_count + 2) % 4] = request.color;
         meter_next = index + 1;
@@ -1080,7 +1084,8 @@ module vgw_slice_tb;
       ERR_ERROR: good = (status == APB_ERROR);
       ERR_EITHER: good = (status == APB_OKAY || status == APB_ERROR);
       ERR_RETRY: good = (status == APB_OKAY);
-      default: good = 1'b1;
+      ERR_ANY: good = 1'b1;
+      default: good = 1'b0;
     endcase
     if (!good) begin
       fail($sformatf("%s (step at case line %0d) ended %s, expected %s", what, line, status_name(status),
@@ -1513,6 +1518,12 @@ module vgw_slice_tb;
     logic [31:0] read_data;
     int status;
     int polls;
+
+    // each reset falls once, so asynchronous clears act from any start state
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wrstn = 1'b0;
     repeat (4) @(posedge pclk);
     #1.3;
     presetn = 1'b1;

@@ -84,7 +84,6 @@ package vgw_tb_pkg;
   localparam int APB_ABANDONED = 2;
   localparam int APB_TIMEOUT = 3;
 
-  localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_STAGE = 12'h100;
   localparam logic [11:0] ADDR_TABLE_CMD = 12'h120;

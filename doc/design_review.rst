@@ -18,10 +18,16 @@ cycles against 22,000, 84 boundary cells in each of the 16 chains, the
 25 mW macro charge and its 2.4% IR equivalent, and the skew of the port
 registers.
 
-None of the tests and checks named below exists yet, and none has been
-run. This holds for the testbench runs (named by their ``+test`` plusarg),
-the RTL assertions, the floorplan check script, the records in runs/, the
-four-state simulation and the wrapper netlist simulation.
+The last column names the checks that cover each fix. The testbench runs
+(named by their ``+test`` plusarg) are workload, mixed, min_encap,
+min_decap, exceptions, rewrite, reset_core, reset_apb, reset_wrapper,
+flood_stall, meter_red and mbist. The testbench compares egress beats,
+descriptors, meter requests, counters and register reads with the results
+of the reference model, and checks the port protocols itself. The RTL
+assertions and the floorplan check script exist as well. The scan shift
+simulation, the wrapper netlist simulation and the four-state simulation do
+not exist yet. The IR drop check and the clock-tree checks come with the
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +47,9 @@ four-state simulation and the wrapper netlist simulation.
      - A single schedule for both directions, which gives every macro, the
        meter port and the result queue one fixed offset per packet.
      - RTL assertions: one meter request per cycle, one access per macro per
-       cycle, every table access granted within two cycles. ``+test=mixed``,
-       with the directions interleaved at full rate and table writes.
+       cycle, every table access granted within two cycles. ``+test=mixed``
+       (both directions interleaved, at full rate in part of the run) and
+       ``+test=rewrite`` (table writes under traffic).
    * - R2
      - Registered ``egr_ready`` and ``rep_ready`` reached the core a cycle
        late, so a beat on offer was replaced while the receiver stalled. A
@@ -52,9 +59,10 @@ four-state simulation and the wrapper netlist simulation.
      - The two ready pins drive the enables of the output and skid registers
        without a register, and each has its own observe cell. ``ing_ready``
        drops for a cycle after every one-beat packet.
-     - Testbench assertions on outputs held under low ready and on first beats
-       two cycles apart. ``+test=mixed`` (ready random in every cycle),
-       ``+test=min_encap`` (one-beat frames back to back).
+     - Testbench checks on outputs held under low ready, on first beats two
+       cycles apart and on ``ing_ready`` after a one-beat packet.
+       ``+test=mixed`` (ready random in every cycle), ``+test=min_encap``
+       (one-beat frames back to back).
    * - R3
      - Descriptors were formed before the meter had decided, and a long low
        ``rep_ready`` did not stop ingress, so descriptors could be lost or
@@ -65,8 +73,9 @@ four-state simulation and the wrapper netlist simulation.
        Every packet that may flood claims a replication credit with its first
        beat. Both directions read the bitmap.
      - ``+test=flood_stall`` (``rep_ready`` held low for 1,000 cycles during
-       flooding) and ``+test=meter_red`` (floods metered red), with the
-       scoreboard accounting for every descriptor.
+       flooding) and ``+test=meter_red`` (floods of both directions metered
+       red), with the scoreboard accounting for every descriptor. RTL
+       assertions against overflow of the credits and queues.
    * - R4
      - Under an IPv6 header or 32 bytes of options a 64-byte frame needs three
        egress beats, so neither one packet in two cycles nor the 16-cycle
@@ -76,8 +85,8 @@ four-state simulation and the wrapper netlist simulation.
        beats, the latency to a packet that finds the slice idle, and each
        figure names its traffic.
      - ``+test=workload`` (bytes per cycle and latency), ``+test=min_encap``
-       and ``+test=min_decap`` (cycles per packet), judged against the goals
-       in the specification's limits.
+       and ``+test=min_decap`` (cycles per packet and latency), judged
+       against the goals in the specification's limits.
    * - R5
      - The template length was taken at lookup and the option row at dequeue.
        A rewrite falling between the two produced a header with lengths from
@@ -85,9 +94,10 @@ four-state simulation and the wrapper netlist simulation.
      - medium
      - Length and row are read in one cycle and travel together in the result
        queue.
-     - ``+test=rewrite``, which rewrites templates while packets that use them
-       are held back by egress, and accepts only the complete old or the
-       complete new template in each packet.
+     - ``+test=rewrite``, which rewrites templates, next hops, endpoints,
+       bitmaps, attributes and configuration under traffic, the later half
+       with egress held back at random, and accepts only the complete old or
+       the complete new version in each packet.
    * - R6
      - In WS_EXTEST the shared boundary cells kept capturing on every ``wrck``
        edge during Update and Idle, because a scan flop cannot hold, and the
@@ -97,10 +107,14 @@ four-state simulation and the wrapper netlist simulation.
      - Each clock mux is followed by a clock gate that opens only with
        ``shiftwr`` or ``capturewr``. The WIR flops have an asynchronous clear
        from ``wrstn``.
-     - Wrapper netlist simulation of WS_EXTEST with ``wrck`` free-running
-       through Update and Idle. Four-state simulation in which the WIR and the
-       clock mux selects are known while ``wrstn`` is low and before the first
-       ``wrck`` edge. ``+test=reset_wrapper``.
+     - ``+test=reset_wrapper`` (``wrstn`` with ``wrck`` running and with
+       ``wrck`` stopped) and ``+test=mbist`` (a memory test cut short by
+       ``wrstn`` with ``wrck`` stopped, and WS_EXTEST and WS_INTEST_SCAN in
+       the RTL). Not yet in place: the wrapper netlist simulation of
+       WS_EXTEST with ``wrck`` free-running through Update and Idle, the scan
+       shift simulation, and the four-state simulation in which the WIR and
+       the clock mux selects are known while ``wrstn`` is low and before the
+       first ``wrck`` edge.
    * - R7
      - ``presetn`` cleared configuration registers in the ``pclk`` domain that
        the datapath used directly, so a packet in flight could leave with a
@@ -108,8 +122,9 @@ four-state simulation and the wrapper netlist simulation.
      - high
      - The configuration lives in the ``clk`` domain and is written over the
        qualified handshake. ``presetn`` resets the APB front end only.
-     - ``+test=reset_apb`` (``presetn`` alone during traffic, packets
-       unaffected, configuration read back afterwards). The sign-off crossing
+     - ``+test=reset_apb`` (``presetn`` alone during traffic, with a
+       forwarded write and a table write abandoned, packets unaffected,
+       configuration and tables read back afterwards). The sign-off crossing
        check with every crossing listed.
    * - R8
      - At 167 um the VNI macros were taller than the 128 um upper half of the
@@ -118,18 +133,20 @@ four-state simulation and the wrapper netlist simulation.
      - medium
      - The VNI pair forms one column through both west quarters, inset from
        the west edge behind the ingress strip.
-     - Floorplan check script (regions, orientation, pins facing channels).
-       Layout picture in runs/.
+     - Floorplan check script (outline, macro orientation, halo and channels
+       in front of the macro pins, pin edges and layers). Layout picture of
+       the placement.
    * - R9
      - Sizing the outline from the netlist before scan gave about 52% at the
        start and 54 to 57% at the end, and about 1,200 macro inputs failed
        hold at FF by about 14 ps.
      - medium
-     - S is taken from the netlist with scan flops at 50%, near 265 um. The
-       macros are clocked about 50 ps early, and the channels leave room for
-       hold cells.
-     - Floorplan check script (utilization at the floorplan). Count of hold
-       buffers on macro inputs after the clock tree, recorded in runs/.
+     - S is taken from the synthesized netlist, with every flop counted as a
+       scan flop, at 50%. The macros are clocked about 50 ps early, and the
+       channels leave room for hold cells.
+     - Floorplan check script (utilization at the floorplan). The count of
+       hold buffers on macro inputs comes with the clock-tree checks of the
+       layout.
    * - S1
      - A reset pin that asserts asynchronously reaches synchronously reset
        flops at different times, which can tear a staged APB access or a macro
@@ -138,8 +155,9 @@ four-state simulation and the wrapper netlist simulation.
      - Every reset synchronizer ends in two ordinary flops, so the reset seen
        by the logic changes only at an edge of its own clock.
      - ``+test=reset_core`` and ``+test=reset_apb`` (one reset at a time
-       during traffic, with an access in the first cycle after its release),
-       the four-state simulation and the sign-off crossing check.
+       during traffic, with an access in the first cycle after its release)
+       and the sign-off crossing check. The four-state simulation is not yet
+       in place.
    * - S2
      - A flood in the encapsulation direction (``ing_dest`` 1023) had no outer
        destination, and its egress form was not defined.
@@ -148,13 +166,15 @@ four-state simulation and the wrapper netlist simulation.
        next-hop check. The replicator sends the fabric copies back with a real
        endpoint index.
      - ``+test=mixed`` and ``+test=flood_stall`` (encapsulation floods among
-       other traffic), ``+test=exceptions`` (unmodified forwarding).
+       other traffic), ``+test=meter_red`` (encapsulation floods metered),
+       ``+test=exceptions`` (unmodified forwarding).
    * - S3
-     - With six replication credits and a 13-cycle credit loop only six
-       flooded packets pass in 13 cycles, short of one packet every two
+     - With six replication credits and the plan's 13-cycle credit loop only
+       six flooded packets pass in 13 cycles, short of one packet every two
        cycles.
      - medium
      - Eight replication queue entries and credits. The cycles-per-packet runs
        gain minimum-size flooded packets.
      - ``+test=min_encap`` and ``+test=min_decap`` with flooded packets,
-       through ``FIGURE cycles_per_packet``.
+       through ``FIGURE cycles_per_packet``. RTL assertions against credit
+       overflow.

@@ -112,9 +112,10 @@ requires.
 
 The WIR has three bits and is shifted in bit 0 first. The instruction
 opcodes, the data register of each instruction and the memory-test result
-register are listed in Interfaces, section Test access. In WS_EXTEST the
-boundary cells have no update stage, so the output pins follow the
-pattern as it shifts, and the chip's logic fed by them must tolerate that.
+register are listed in Interfaces, section Test access. The boundary cells
+have no update stage, so in WS_EXTEST and WS_INTEST_SCAN the output pins,
+``ing_ready`` included, follow the pattern as it shifts, and the chip's
+logic fed by them must tolerate that.
 
 IEEE 1500 parallel port
 =======================
@@ -124,7 +125,8 @@ access mechanism, and ``wpc_shift`` to its scan enable. The chip loads
 WP_INTEST or WP_EXTEST through the serial port first and then switches
 ``clk`` and ``pclk`` to the scan clock (100 MHz). Shift and capture both
 run on the scan clock. Each chain begins with its 84 boundary cells,
-followed by about 940 core flops in WP_INTEST. Inputs and outputs of the
+followed in WP_INTEST by a sixteenth of the core's scan flops (see the
+Specification, section Chains). Inputs and outputs of the
 parallel port each have 40% of the scan clock period outside the slice.
 ``wpo`` is 0 in the other instructions.
 
@@ -234,5 +236,5 @@ Estimates
 The SRAM macros have a typical Liberty view only. Their timing carries a
 10% derate at every corner, and every figure that rests on them (macro
 paths, macro power and the IR drop that includes it) is an estimate. The
-outline rests on estimated cell areas until the first synthesis (see the
-Specification, section Sizes and margins).
+outline is computed from the synthesized netlist and is fixed at RTL freeze
+(see the Specification, section Sizes and margins).

@@ -255,7 +255,7 @@ Egress
      - out
      - south
      - 425 ps
-     - Meter color, 0 green or 1 yellow.
+     - Meter color (see Egress descriptor).
 
 Replication descriptor
 ----------------------
@@ -535,19 +535,20 @@ Streams
 Ingress
 -------
 
-``ing_ready`` is a register. It is low while the core is in reset, while the
-wrapper holds any instruction other than WS_BYPASS, and while buffer space
-or credits could run out before a change of ``ing_ready`` takes effect. It is
-also low for the cycle that follows an edge at which a one-beat packet (with
-``ing_sop`` and ``ing_eop`` both high) is taken, so first beats are taken at
-least two cycles apart. The source may leave ``ing_valid`` low between the
-beats of a packet, and such gaps delay the packet's lookups by as many
-cycles.
+``ing_ready`` is a register. In functional mode it is low while the core is
+in reset and while buffer space or credits could run out before a change of
+``ing_ready`` takes effect. It is also low for the cycle that follows an
+edge at which a one-beat packet (with ``ing_sop`` and ``ing_eop`` both high)
+is taken, so first beats are taken at least two cycles apart. Its value
+under the test instructions is given in Test access. The source may leave
+``ing_valid`` low between the beats of a packet, and such gaps delay the
+packet's lookups by as many cycles.
 
 ``ing_len`` must agree with the beats (``ceil(ing_len/64)`` beats, the end
 beat holding ``ing_len - 64 * (beats - 1)`` bytes). An encapsulation frame
-must be at least 14 bytes long and at most ``16383 - H`` bytes long, where H
-is the outer header length given under Encapsulation.
+must be at least 14 and at most 16,277 bytes long, which is 16,383 less
+the longest outer header (106 bytes), so that ``egr_len`` fits in 14 bits.
+The slice does not check this limit.
 
 Egress and replication
 ----------------------
@@ -561,8 +562,8 @@ packets. Egress beats and descriptors are independent streams, and neither
 waits for the other.
 
 When the slice is idle, egress is ready and the first two beats of a
-packet come without a gap, its first beat leaves the egress register 14 cycles
-after the edge at which the first beat was taken. The Specification,
+packet come without a gap, its first beat is in the egress register 15
+cycles after the edge at which the first beat was taken. The Specification,
 section Pipeline, gives the schedule.
 
 Packet processing
@@ -571,7 +572,8 @@ Packet processing
 Each packet takes exactly one of three outcomes: forwarded with its tunnel
 header inserted or removed, forwarded unmodified with an exception code, or
 dropped and counted. Flooded packets that are forwarded also give a
-replication descriptor.
+replication descriptor. In both directions the parser reads every byte past
+``ing_len`` as zero.
 
 Encapsulation
 -------------
@@ -597,7 +599,8 @@ one of three cases.
      - Flood. No endpoint or next-hop row is read. The frame is forwarded
        unmodified with ``egr_exception`` 0 and ``egr_dest`` 1023, and with
        a replication descriptor whose bitmap is the domain bitmap with bit
-       ``ing_port`` cleared. The fabric member mask is not applied.
+       ``ing_port`` cleared. The fabric member mask is not applied. An
+       empty bitmap drops the frame as empty flood bitmap.
    * - 512 to 1022
      - Dropped, next hop invalid.
    * - 0 to 511
@@ -648,7 +651,7 @@ and VXLAN otherwise. L is ``ing_len`` and OPT is the option length in bytes
      - 6, ``{6'b0, ECN}``, 0
    * - IPv6
      - payload length, next header, hop limit
-     - ``8 + 8 + OPT + L``, 17, hop limit of TUNNEL_CTRL
+     - the UDP length, 17, hop limit of TUNNEL_CTRL
    * - IPv6
      - source, destination
      - SRC_IPV6, endpoint address
@@ -686,18 +689,23 @@ taken in network order:
   words) and ``{8'h00, next header}``, and when the next header is 6 or 17,
   the ports at offset 40 of the IPv6 header.
 
-Bytes beyond ``ing_len`` count as zero.
-
-A template length greater than 8 words or greater than ``OPT_BYTES/4``
-sends the packet out unmodified with exception 1.
+In a Geneve domain a template length greater than 8 words or greater than
+``OPT_BYTES/4`` sends the packet out unmodified with exception 1. A VXLAN
+domain uses no template, so its template length is never checked.
 
 Decapsulation
 -------------
 
 The packet comes from the fabric with an outer header. The slice parses
 the outer MAC addresses, up to two VLAN tags (0x8100 or 0x88A8), the
-ethertype, the IP header, UDP and the tunnel header, and judges each step as
-follows.
+ethertype, the IP header, UDP and the tunnel header, and judges them in the
+order of the table below. An IPv4 header with options, an IPv6 next header
+other than UDP, an unknown UDP port, a Geneve version other than 0 and
+options longer than ``OPT_BYTES`` each end the parse, and no later row is
+checked for the packet. The IPv4 checks of version, protocol and fragment
+apply in every case. The two length rows at the end apply only to a packet
+parsed up to its inner frame, that is VXLAN, or Geneve with OPT within
+``OPT_BYTES``.
 
 .. list-table::
    :header-rows: 1
@@ -735,11 +743,12 @@ follows.
    * - ``S + 14`` greater than 128
      - exception 1
 
-The option walk goes from option to option until it arrives at byte OPT of
-the option area. An option is a 4-byte header of class, type and a 5-bit
-length, followed by four times that length in bytes. S is the outer header length,
-``14 + 4 * tags + (20 or 40) + 8 + 8 + OPT``, and is always even. The last
-row can only occur when ``OPT_BYTES`` is 40 or more.
+When the two ports of UDP_PORTS are set equal, a packet to that port is
+VXLAN. The option walk goes from option to option until it arrives at byte
+OPT of the option area. An option is a 4-byte header of class, type and a
+5-bit length, followed by four times that length in bytes. S is the outer
+header length, ``14 + 4 * tags + (20 or 40) + 8 + 8 + OPT``, and is always
+even. The last row can only occur when ``OPT_BYTES`` is 40 or more.
 
 The VNI table is read in both ways at the two hashes of the 24-bit VNI:
 
@@ -777,8 +786,8 @@ One reason decides each packet, taken in this order:
 #. in decapsulation VNI miss, then source endpoint miss, then domain
    invalid, and in encapsulation next hop invalid, then domain invalid
    (dropped);
-#. in encapsulation unicast a template that is too long (exception 1,
-   forwarded unmodified);
+#. in encapsulation unicast to a Geneve domain, a template that is too long
+   (exception 1, forwarded unmodified);
 #. meter red (dropped);
 #. an empty flood bitmap (dropped).
 
@@ -793,9 +802,9 @@ replication descriptor, and increments the counter of its reason.
    * - Code
      - Exception
    * - 1
-     - Options longer than ``OPT_BYTES``, an encapsulation template longer
-       than 8 words or ``OPT_BYTES/4`` words, or an inner header that ends
-       beyond byte 128.
+     - Options longer than ``OPT_BYTES``, an inner header that ends beyond
+       byte 128, or in a Geneve domain an encapsulation template longer than
+       8 words or ``OPT_BYTES/4`` words.
    * - 2
      - IPv4 options, or an IPv6 next header other than UDP.
    * - 3
@@ -855,17 +864,24 @@ Egress descriptor
      - ``ing_bd``
      - BD of the VNI hit, 0 with an exception
    * - ``egr_dest``
-     - ``ing_dest``
+     - ``ing_dest`` (1023 for a flood)
      - ``{1'b0, way, set}`` of the source hit, 1023 when the check is off
        or with an exception
    * - ``egr_exception``
-     - exception code, 0 for a flood
+     - exception code, 0 when encapsulated and for a flood
      - exception code, 0 when stripped
    * - ``egr_color``
-     - response color when metered and not an exception, else 0
+     - response color when metered, else 0
      - response color when metered, else 0
 
-A packet that carries an exception uses no lookup result.
+An encapsulation packet keeps ``ing_bd`` and ``ing_dest`` whatever its
+outcome. A decapsulation packet with a parser exception uses no lookup
+result, sends no meter request and gives no replication descriptor.
+
+A metered packet that is forwarded normally leaves with color 0 or 1,
+because red drops it. A metered encapsulation packet that takes exception 1
+leaves with the color as received, 0 to 3, because the template check comes
+before meter red in the decision. Every other exception packet has color 0.
 
 Metering
 --------
@@ -877,24 +893,25 @@ packets use the meter bit of their VNI row, and encapsulation packets the
 ``meter_encap`` bit of TUNNEL_CTRL. A request is not withdrawn when the
 packet is later dropped as domain invalid or sent out with exception 1.
 
-The request register is loaded at an edge E, so ``mtr_req_valid`` is high
-for the cycle after E with the request fields. The response is captured in
-the input port register at edge E + 3. A meter that registers the request
-at edge E + 1 drives its response from edge E + 2. Requests are at least two
-cycles apart. ``mtr_rsp_valid`` low at edge E + 3 counts as green, and a
-response at any edge that is not three cycles after a request is ignored.
-Red and 3 drop the packet as meter red.
+The request register is loaded at an edge E (slot edge 7), so
+``mtr_req_valid`` is high for the cycle after E with the request fields.
+The response is captured in the input port register at edge E + 3 (slot
+edge 10). A meter that registers the request at edge E + 1 drives its
+response from edge E + 2. Requests are at least two cycles apart.
+``mtr_rsp_valid`` low at edge E + 3 counts as green, and a response at any
+edge that is not three cycles after a request is ignored. Red and 3 drop
+the packet as meter red, unless it has taken exception 1 first.
 
 Replication descriptor
 ----------------------
 
 A descriptor is queued for every forwarded flood: an encapsulation packet
-with ``ing_dest`` 1023, or a decapsulation packet whose inner destination
-MAC is multicast or broadcast and that survives the decision. ``rep_bitmap``
-is the pruned bitmap, ``rep_bd`` the bridge domain, ``rep_port`` the
-ingress port, ``rep_len`` the egress length and ``rep_dir`` the direction.
-The replicator sends fabric copies of an encapsulation flood back into a
-slice with a real endpoint index in ``ing_dest``.
+with ``ing_dest`` 1023, or a decapsulated packet whose inner destination
+MAC is multicast or broadcast. ``rep_bitmap`` is the pruned bitmap,
+``rep_bd`` the bridge domain, ``rep_port`` the ingress port, ``rep_len``
+the egress length and ``rep_dir`` the direction. The replicator sends
+fabric copies of an encapsulation flood back into a slice with a real
+endpoint index in ``ing_dest``.
 
 Tables
 ======
@@ -941,7 +958,8 @@ Software writes whole rows. An index is written ``table[index]`` below.
    * - template length
      - 64
      - 4
-     - length in 4-byte words, 0 to 15 (values over 8 take exception 1)
+     - length in 4-byte words, 0 to 15 (see Encapsulation for the values
+       that take exception 1)
 
 The template row and its length are updated together, in one ``clk``
 cycle. No reset clears the macros.
@@ -956,15 +974,18 @@ Addresses are byte addresses of 32-bit registers. Because the APB inputs
 and outputs are registered, every access has at least one wait state. The
 access ends with ``apb_pready`` high for one cycle, with ``apb_pslverr``
 and, on a read, ``apb_prdata``. ``apb_pstrb`` applies byte by byte to every
-writable register. Reserved bits read 0 and writes to them are ignored. An
-unmapped address ends with an error and has no effect.
+writable register but the drop counters. Reserved bits read 0 and writes to
+them are ignored. A write to ID or STATUS is ignored and ends without an
+error. An unmapped address ends with an error and has no effect. An access
+that ends with an error leaves TABLE_CMD and STAGE0 to STAGE7 unchanged.
 
 Local registers live on the ``pclk`` side and answer without the handshake.
 Forwarded registers and table accesses cross to the ``clk`` side, and their
 access waits until the ``clk`` side has completed it. While STATUS.core_reset
 is 1, every forwarded access and every write to TABLE_CMD ends with an
-error and has no effect. During the memory test every write to TABLE_CMD
-ends with an error and has no effect.
+error and has no effect. While the wrapper holds WS_MBIST, every write to
+TABLE_CMD ends with an error and has no effect, and configuration and
+counter accesses work as usual.
 
 Map
 ---
@@ -1062,7 +1083,7 @@ Fields
      - core_reset: the core is in reset (``rst_n`` as seen on ``pclk``)
    * - STATUS
      - [1]
-     - busy: a table or forwarded access is under way on the ``clk`` side
+     - busy: a forwarded access or a table access is in progress
    * - SRC_MAC_HI
      - [15:0]
      - MAC bytes 0 and 1, byte 0 in [15:8]
@@ -1095,7 +1116,8 @@ Fields
      - meter_encap: meter encapsulation packets, reset 0
    * - DROP_CNT0 to 6
      - [31:0]
-     - packets dropped for reasons 0 to 6, wrapping. Any write clears.
+     - packets dropped for reasons 0 to 6, wrapping. A write clears the
+       counter, whatever ``apb_pstrb`` holds.
    * - STAGE0 to 7
      - [31:0]
      - row bits ``[32k+31:32k]`` in STAGEk
@@ -1165,8 +1187,7 @@ Requests that meet
        effect. If ``rst_n`` asserts during an access, that access ends with
        an error. A write it carried may have taken effect, whole, before the
        reset, and a table row written by it holds the old or the new
-       contents whole. STAGE0 to STAGE7 are undefined after a table read
-       that ends with an error.
+       contents whole.
    * - First access after ``rst_n`` ends
      - STATUS.core_reset falls a few ``pclk`` cycles after ``rst_n`` rises.
        An access that starts before it falls either ends with an error and
@@ -1191,7 +1212,8 @@ Requests that meet
      - No effect on the access.
    * - Table access and the memory test
      - A write to TABLE_CMD ends with an error and no effect while the
-       wrapper holds WS_MBIST.
+       wrapper holds WS_MBIST. Configuration and counter accesses are not
+       affected.
 
 Resets at the ports
 ===================
@@ -1258,11 +1280,12 @@ The wrapper instruction register (WIR) holds three bits.
      - 110, 111
      - Decoded as WS_BYPASS.
 
-Any instruction other than WS_BYPASS holds ``ing_ready`` low. Packets must
-be drained before a test instruction is loaded. After WS_EXTEST,
-WS_INTEST_SCAN, WP_INTEST or WP_EXTEST the state of every flop is undefined
-and a ``rst_n`` and ``presetn`` are needed. After WS_MBIST the tables must
-be written again.
+In WS_EXTEST and WS_INTEST_SCAN every functional output, ``ing_ready``
+included, shows its boundary cell. WS_MBIST, WP_INTEST and WP_EXTEST hold
+``ing_ready`` low. Packets must be drained before a test instruction is
+loaded. After WS_EXTEST, WS_INTEST_SCAN, WP_INTEST or WP_EXTEST the state
+of every flop is undefined and a ``rst_n`` and ``presetn`` are needed.
+After WS_MBIST the tables must be written again.
 
 Serial protocol
 ---------------

@@ -8,9 +8,9 @@ carries a 64-byte beat in every cycle (543 Gb/s) and can start a new packet
 in every second cycle. Frames from a local port are encapsulated toward the fabric, and
 packets from the fabric are decapsulated toward local ports. Flooded
 packets also produce a replication descriptor with a pruned port bitmap.
-The slice is built in ASAP7 as one flat level of about 50,000 standard
-cells and nine SRAM macros. Ports, registers and packet formats are given
-in Interfaces.
+The slice is built in ASAP7 as one flat level of standard cells around
+nine SRAM macros. Ports, registers and packet formats are given in
+Interfaces.
 
 Function
 ========
@@ -124,8 +124,8 @@ Units
 Level, clocks, resets and modes
 ===============================
 
-The slice is one level. Its 50,000 cells and nine macros fit one run of
-the layout and of sign-off. Splitting it would only add abstract views and
+The slice is one level. Its cells and nine macros fit one run of the
+layout and of sign-off. Splitting it would only add abstract views and
 boundary budgets to maintain.
 
 Clocks
@@ -289,24 +289,31 @@ of two packets start at least two cycles apart.
      - way compare and select, BD (from the VNI hit or ``ing_bd``) to the
        attribute and bitmap addresses
    * - 6
-     - attribute and bitmap data, meter request register loaded, the
-       parser's late results (exceptions, entropy, inner ECN) registered
+     - attribute and bitmap data, the parser's late results (exceptions,
+       entropy, inner ECN) registered
    * - 7
-     - template address and length entry registered, flood pruning
+     - meter request register loaded, template address registered, flood
+       pruning
    * - 8
-     - template row, outer lengths
+     - template row and template length entry read
    * - 9
-     - meter response in its port register, IPv4 checksum
+     - template row registered, outer lengths
    * - 10
-     - decision registered, result queued, replication descriptor queued
-       for a forwarded flood, unused replication credit returned
+     - meter response in its port register, IPv4 checksum
    * - 11
+     - decision taken, result queued, replication descriptor queued for a
+       forwarded flood, drop counter pulse and unused replication credit
+       registered
+   * - 12
      - result taken from the queue head, first buffered beat read, outer
        header assembled
-   * - 12 to 13
+   * - 13 to 14
      - realignment
-   * - 14
+   * - 15
      - egress output register
+
+The meter request waits for the parser's late results, because a packet
+with a parser exception sends none.
 
 Slot rule
 ---------
@@ -329,7 +336,7 @@ Every packet claims a result credit with its first beat, and a packet
 that may flood claims a replication credit as well (every decapsulation packet, and encapsulation
 with ``ing_dest`` 1023). The result queue and the replication queue have
 eight entries each. A result credit returns when its result is dequeued. A
-replication credit returns at edge 10 when the packet does not use it, and
+replication credit returns at edge 11 when the packet does not use it, and
 otherwise when its descriptor leaves the replication queue for the port
 register. The packet buffer holds 16 beats, and an entry is free again once its beat
 has been read out. ``ing_ready`` is a register, so it falls while the
@@ -387,11 +394,13 @@ Template lengths are a 64 x 4-bit register array on the ``clk`` side. The
 row formats are given in Interfaces, section Tables. The endpoint index is
 ``{way, set}``, and an endpoint exists when its next-hop row is valid.
 
-The template length is taken in the cycle that addresses the template
-row, and both travel in the result entry to the encapsulation builder.
-Thus the options and the lengths of one header always come from the same
-template. Table accesses use only idle cycles of their macro and software
-writes whole rows, so no lookup sees a row half written.
+The template length entry is read at edge 8, in the cycle in which the
+macro reads the template row, and a table write changes the entry at the
+edge at which the macro takes the new row. Row and length then travel
+together in the result entry to the encapsulation builder, so the options
+and the lengths of one header always come from the same template. Table
+accesses use only idle cycles of their macro and software writes whole
+rows, so no lookup sees a row half written.
 
 The macro area is 16,741 um2. Only a typical Liberty view exists for the
 macros, and their timing is derated by 10%, so every figure that depends on
@@ -434,9 +443,11 @@ There are 16 chains. The boundary cells, taken in their order along the
 outline, are cut into 16 segments of 84. Chain i starts with segment i and
 goes on through the core flops placed near it. WP_INTEST connects ``wpi[i]`` through chain i to
 ``wpo[i]``, WP_EXTEST uses the boundary segments alone, and
-WS_INTEST_SCAN concatenates all 16 chains. With about 15,000 flops a chain
-holds about 1,020 cells. The layout orders each chain by placement and
-balances them so that none is more than 2% longer than the shortest. A
+WS_INTEST_SCAN concatenates all 16 chains. A chain holds its 84 boundary
+cells and about F/16 core flops, F being the number of scan flops in the
+netlist outside the boundary register. The plan's estimate of 15,000 flops
+gives about 1,020 cells a chain. The layout orders each chain by placement
+and balances them so that none is more than 2% longer than the shortest. A
 lockup latch is inserted at every step of a chain from one of ``clk`` and
 ``pclk`` to the other.
 
@@ -458,7 +469,7 @@ and address of the first failure are kept for the result register on
 ``wso``. Every collar registers the sequencer's commands on arrival, which
 lets the macros far from the sequencer meet the 0.943 ns period. While
 WS_MBIST is held, ``ing_ready`` is low and table accesses end with an
-error.
+error. Configuration and counter accesses work as usual.
 
 Floorplan
 =========
@@ -515,21 +526,41 @@ other margins in section Sizes and margins.
 Sizes and margins
 =================
 
-Cell areas in this section are typical ASAP7 figures and are estimates.
-The first synthesis replaces them.
+The outline follows from the synthesized netlist, and the other figures in
+this section follow from the outline and from the schedule. The cell
+counts below are the plan's estimate and serve as the worked example.
+
+The first synthesis counted about 73,000 to 78,000 cells, 23,000 to 25,000
+of them flops, for ``OPT_BYTES`` from 16 to 64. This is far above the
+plan's estimate of 50,000 cells and 15,000 flops. Most of the difference
+lies in the packet buffer (16 entries of 512 bits), the result queue (8
+entries of about 600 bits) and the realignment registers. These counts are
+not final, and the outline that results from them is entered here at RTL
+freeze.
 
 Outline
 -------
 
-S is chosen for 50% utilization at the floorplan stage. The count takes
-the netlist after scan flop replacement and the macros, divides by the core
-area of the L, and leaves out the clock tree and later repair buffers.
+S is set at the floorplan stage for a starting utilization u of 50%. The
+floorplan script reads the synthesized netlist, counts every flop at the
+area of the scan flop that will replace it, and adds the macros. This
+gives the area A of cells and macros, without the clock tree and later
+repair buffers. The core keeps a margin m of 1.08 um inside the outline,
+so the core of the L has the area (S - 2m)\ :sup:`2` - (S/2)\ :sup:`2`.
+Setting this equal to A/u gives
+
+.. code-block:: text
+
+   S = (4m + sqrt(4m^2 + 3A/u)) / 1.5
+
+which is rounded up to a multiple of 2.16 um, so that S and S/2 are both
+whole numbers of standard-cell rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Item
+   * - Item of the example
      - Count
      - Area each (um2)
      - Area (um2)
@@ -545,21 +576,23 @@ area of the L, and leaves out the clock tree and later repair buffers.
      - 9
      -
      - 16,741
-   * - total
+   * - A
      -
      -
      - 26,409
 
-At 50% the core needs 52,817 um2. The L covers three quarters of its
-square, so S = sqrt(52,817 / 0.75) = 265 um, each quarter is 132.5 um on a
-side and the L's core area is 52,669 um2. The average of 0.12 um2 for other
-cells lies between a two-input NAND (0.058 um2) and an AO22 or XOR2 (0.131
-um2), which suits a datapath of multiplexers and XOR trees.
+The average of 0.12 um2 for other cells lies between a two-input NAND
+(0.058 um2) and an AO22 or XOR2 (0.131 um2), which suits a datapath of
+multiplexers and XOR trees. For the example, A/u is 52,817 um2 and the
+formula gives 268.26 um, so S is 270.00 um. Each quarter is then 135 um on
+a side, the core of the L is 53,513 um2, and the example starts at 49.4%.
+The synthesized netlist gives a larger A and therefore a larger S.
 
 The VNI pair is 40.7 um wide and 166.6 um tall. Under a north strip of
-about 19 um it reaches about 53 um into the south-west quarter, and with
-its halo it takes about 50 x 53 um there, which leaves the rest of that
-quarter (132.5 um square) for the parser, buffer and realignment.
+about 19 um it reaches 185.6 - S/2 um into the south-west quarter, which
+is about 51 um in the example. With its halo it takes about 50 um of that
+quarter's width there and leaves the rest of the quarter to the parser,
+buffer and realignment.
 
 Port budgets
 ------------
@@ -616,7 +649,8 @@ Pins
 
 Tracks are counted from the ASAP7 technology LEF and the platform's track
 set-up, at a pitch of 48 nm on M4 and M5 and 64 nm on M6 and M7. Pins are
-placed on every second track.
+placed on every second track. The table is worked for the example outline
+(S = 270 um). A larger S adds tracks, so the shares used can only fall.
 
 .. list-table::
    :header-rows: 1
@@ -630,38 +664,38 @@ placed on every second track.
      - Pins
      - Used
    * - west (ingress)
-     - 265
+     - 270
      - M4, M6
-     - 5,520 + 4,140
-     - 4,830
+     - 5,625 + 4,218
+     - 4,921
      - 564
-     - 12%
+     - 11%
    * - south (egress)
-     - 265
+     - 270
      - M5, M7
-     - 5,520 + 4,140
-     - 4,830
+     - 5,625 + 4,218
+     - 4,921
      - 569
      - 12%
    * - north (APB, test, clocks)
-     - 132.5
+     - 135
      - M5, M7
-     - 2,760 + 2,070
-     - 2,415
+     - 2,812 + 2,109
+     - 2,460
      - 130
      - 5%
    * - east below the notch
-     - 132.5
+     - 135
      - M4, M6
-     - 2,760 + 2,070
-     - 2,415
+     - 2,812 + 2,109
+     - 2,460
      - 97
      - 4%
    * - notch, both inner edges
-     - 2 x 132.5
+     - 2 x 135
      - M4 to M7
-     - 9,660
-     - 4,830
+     - 9,842
+     - 4,920
      - 29
      - under 1%
 
@@ -673,28 +707,43 @@ Latency
 -------
 
 With the slice idle and egress ready, a first beat taken at edge 0 is in
-the egress register at edge 14. Against the limit of 16 cycles the
-schedule keeps 2 cycles in hand.
+the egress register at edge 15. Against the limit of 16 cycles the
+schedule keeps 1 cycle in hand.
 
 Credit loops
 ------------
 
-A replication credit taken at edge 0 by a flooded packet comes back when
-its descriptor leaves the queue at edge 11 at the earliest. The return is
-registered at edge 12 and ``ing_ready``, itself a register, shows it from
-edge 13, so the credit can admit a new first beat at edge 13. The loop is
-13 cycles. At one packet every two cycles, first beats arrive at edges 0,
-2, 4, 6, 8, 10 and 12 before the first credit is back, so seven credits are
-in use at once. ``ing_ready`` is computed one cycle ahead without knowing
-whether a packet starts at the current edge, so one more credit is kept in
-reserve, and eight are needed. With six credits, six packets pass in each
-13 cycles (2.17 cycles per packet), below the stated rate. The result
-queue's loop runs from edge 0 to dequeue at edge 11 and has the same
-length, so it has eight entries too.
+The credit counters and ``ing_ready`` are both registers. A credit that
+reaches its counter at edge x raises ``ing_ready`` at edge x + 1, and a
+first beat can then be taken at edge x + 2. Packets start every two cycles
+at full rate, so a loop of L cycles holds the credits of the packets that
+start at edges 0, 2, and so on up to L - 1.
 
-The packet buffer holds a packet's beats from edge 0 to edge 11. At one
-beat per cycle that is at most 13 beats, plus two beats of look-ahead for
-``ing_ready``, within its 16 entries.
+A replication credit taken by a first beat at edge 0 comes back when the
+packet's descriptor leaves the replication queue for the port register, at
+edge 12 at the earliest. The return is registered at that edge and reaches
+the counter at edge 13, so a new first beat can take the credit at edge 15
+and the loop is 15 cycles. The packets of edges 0, 2, 4, 6, 8, 10, 12 and
+14 hold eight credits, and the packet of edge 16 takes the credit of the
+packet of edge 0. Eight credits therefore sustain one packet every two
+cycles, with none in hand. With six credits, six packets pass in every 15
+cycles, which is 2.5 cycles per packet. An unused replication credit is
+registered at edge 11 and comes back one cycle sooner.
+
+A result credit comes back when its result is dequeued at edge 12, which
+reaches the counter at that edge, so the loop is 14 cycles. It holds the
+seven packets of edges 0 to 12, and the eight entries of the result queue
+leave one in hand.
+
+While the realignment stage keeps pace, a beat taken at edge t leaves the
+packet buffer by edge t + 12. The first beat of a packet is read at the
+packet's dequeue (edge 12), or earlier when it is read ahead, and the
+following beats are read one a cycle. In the cycle before edge x,
+``ing_ready`` counts the 11 beats of edges x - 12 to x - 2 in the buffer,
+the beat of edge x - 1 in the port register and one beat that may be taken
+at edge x. Against the 16 entries these 13 beats leave 3 in hand. A packet
+whose output is longer than its input holds its beats longer, and the
+buffer then fills until egress sets the rate.
 
 Memory test
 -----------
@@ -808,5 +857,5 @@ RTL freeze
 ==========
 
 The RTL is not frozen yet. The outline and the figures in section Sizes
-and margins rest on estimates until the first synthesis, and the outline
-joins the specification's limits at RTL freeze.
+and margins are taken from the synthesized netlist at RTL freeze, and the
+outline then joins the specification's limits.

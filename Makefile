@@ -1,0 +1,41 @@
+# vgw_slice: every result is rebuilt from committed files.
+# Tool-specific steps live in tools/tools.mk.
+
+SIGNOFF_CONFIG = signoff/vgw_slice.toml
+PYTHON ?= python3
+
+.PHONY: all ci model-test cases cases-check bench mutants lock signoff clean
+
+all: place images
+
+include tools/tools.mk
+
+# reference model unit tests
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+# generated test cases
+cases:
+	$(PYTHON) tests/generate_cases.py
+
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# sign-off's own groups on the sources
+lock:
+	signoff lock
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants
+
+# what CI runs on every landing
+ci: tools-check model-test cases-check bench mutants flow-ci
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/vgw_slice

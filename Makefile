@@ -22,20 +22,23 @@ cases-check: cases
 	git diff --exit-code --stat -- tests/cases
 
 # sign-off's own groups on the sources
+# sign-off runs at a fixed core count so they repeat
+SIGNOFF_CORES ?= 8
+
 lock:
 	signoff lock
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
 # what CI runs on every landing
 ci: tools-check model-test cases-check bench mutants flow-ci
 
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf build/vgw_slice

@@ -1,7 +1,7 @@
 module vgw_lookup
   import vgw_pkg::*;
 #(
-  parameter int OPT_BYTES = 32
+  parameter int OPT_BYTES = 16
 ) (
   input logic clk,
   input logic rst,
@@ -288,12 +288,14 @@ module vgw_lookup
 
   // edge 6: checksum terms of the endpoint, meter candidate
   logic [19:0] sum6;
+  logic [16:0] address_sum6;
   logic ipv6_6;
   logic meter_candidate6;
 
   always_ff @(posedge clk) begin
     if (valid5) begin
-      sum6 <= {1'b0, sum4} + {5'b0, hop5.df, 14'd0} + {4'b0, address5[31:16]} + {4'b0, address5[15:0]};
+      sum6 <= {1'b0, sum4} + {5'b0, hop5.df, 14'd0};
+      address_sum6 <= {1'b0, address5[31:16]} + {1'b0, address5[15:0]};
       ipv6_6 <= !(address5[127:48] == '0 && address5[47:32] == 16'hffff);
       if (packet5.desc.dir) begin
         meter_candidate6 <= match5.vni_hit && (!match5.src_check || match5.source_hit) && match5.meter_en;
@@ -340,7 +342,7 @@ module vgw_lookup
       status7.exception <= late.exception;
       status7.entropy <= late.entropy;
       status7.ecn <= ecn6;
-      sum7 <= sum6 + {18'b0, ecn6};
+      sum7 <= sum6 + {3'b0, address_sum6};
       base7.decap_len <= packet5.desc.len - {7'd0, packet5.strip_len};
       base7.egress_base <= packet5.desc.len + {7'd0, header_base6};
       base7.header_base <= header_base6;
@@ -415,7 +417,8 @@ module vgw_lookup
       egress_len9 <= base7.egress_base + {8'd0, opt_bytes8};
       ip_len9 <= base7.ip_base + {10'd0, opt_bytes8};
       udp_len9 <= base7.udp_base + {10'd0, opt_bytes8};
-      sum9 <= sum7 + {14'b0, opt_bytes8};
+      // the ecn bits sit below the option bytes, so one operand carries both
+      sum9 <= sum7 + {14'b0, opt_words8, status7.ecn};
     end
   end
 

@@ -1,7 +1,7 @@
 module vgw_parser
   import vgw_pkg::*;
 #(
-  parameter int OPT_BYTES = 32
+  parameter int OPT_BYTES = 16
 ) (
   input  logic clk,
   input  logic rst,
@@ -27,8 +27,7 @@ module vgw_parser
   localparam int PADDED_BYTES = WINDOW_BYTES + BEAT_BYTES + 16;
   localparam int PLACES = 6;
 
-  // outer headers at the six Ethernet and IP length pairs
-  localparam int L2_AT [PLACES] = '{14, 14, 18, 18, 22, 22};
+  // udp header at the six ethernet and ip length pairs
   localparam int UDP_AT [PLACES] = '{34, 54, 38, 58, 42, 62};
 
   function automatic logic [BEAT_BITS-1:0] keep_bytes(input logic [BEAT_BITS-1:0] data, input logic eop,
@@ -56,6 +55,9 @@ module vgw_parser
   logic [15:0] type_at_20;
   logic [2:0] l2_next;
   logic [15:0] ethertype_next;
+  logic ipv4_next;
+  logic ipv6_next;
+  logic [PLACES-1:0] place_next;
 
   always_comb begin
     first_beat = beat_valid & beat_sop;
@@ -73,6 +75,11 @@ module vgw_parser
       l2_next = 3'b100;
       ethertype_next = type_at_20;
     end
+    ipv4_next = ethertype_next == 16'h0800;
+    ipv6_next = ethertype_next == 16'h86DD;
+    for (int k = 0; k < PLACES; k++) begin
+      place_next[k] = l2_next[k / 2] & ((k % 2 == 0) ? ipv4_next : ipv6_next);
+    end
   end
 
   logic first_wait;
@@ -83,6 +90,7 @@ module vgw_parser
   logic [15:0] first_ethertype;
   logic first_ipv4;
   logic first_ipv6;
+  logic [PLACES-1:0] first_place;
   logic fire;
 
   assign fire = first_wait & (first_eop | (beat_valid & ~beat_sop));
@@ -97,6 +105,8 @@ module vgw_parser
     end
   end
 
+  // The header place is decoded from the first beat a cycle ahead, which
+  // leaves only field selects between the second beat and the early fields.
   always_ff @(posedge clk) begin
     if (first_beat) begin
       first_eop <= beat_eop;
@@ -104,15 +114,15 @@ module vgw_parser
       first_desc <= beat_desc;
       first_l2 <= l2_next;
       first_ethertype <= ethertype_next;
-      first_ipv4 <= ethertype_next == 16'h0800;
-      first_ipv6 <= ethertype_next == 16'h86DD;
+      first_ipv4 <= ipv4_next;
+      first_ipv6 <= ipv6_next;
+      first_place <= place_next;
     end
   end
 
   // two-beat window, zero past the packet
   logic [BEAT_BITS-1:0] second_data;
   logic [7:0] win [PADDED_BYTES];
-  logic [PLACES-1:0] place;
 
   always_comb begin
     if (first_eop) begin
@@ -128,9 +138,6 @@ module vgw_parser
       end else begin
         win[i] = 8'd0;
       end
-    end
-    for (int k = 0; k < PLACES; k++) begin
-      place[k] = first_l2[k / 2] & ((k % 2 == 0) ? first_ipv4 : first_ipv6);
     end
   end
 
@@ -180,45 +187,73 @@ module vgw_parser
     end
   end
 
+  // Strip length and inner multicast bit are formed at every place from its
+  // own option length, and the place and the Geneve check select one after,
+  // which keeps the adder off the path from the second beat.
+  logic [7:0] flags_at [PLACES];
+  logic [6:0] strip_at [PLACES];
+  logic multicast_at [PLACES];
+
+  always_comb begin
+    for (int k = 0; k < PLACES; k++) begin
+      flags_at[k] = win[UDP_AT[k] + 8];
+      strip_at[k] = 7'(UDP_AT[k] + 16) + {flags_at[k][4:0], 2'b00};
+      multicast_at[k] = 1'b0;
+      for (int j = 0; j <= WORDS; j++) begin
+        if (flags_at[k][5:0] == 6'(j)) begin
+          multicast_at[k] = win[UDP_AT[k] + 16 + 4*j][0];
+        end
+      end
+    end
+  end
+
   // udp and tunnel header fields
   logic [15:0] udp_port;
-  logic [7:0] tunnel_byte0;
+  logic [7:0] tunnel_flags;
   logic [15:0] tunnel_protocol;
   logic [23:0] tunnel_vni;
-  logic [7:0] option_start;
+  logic [8:0] inner_base;
+  logic [6:0] strip_plain;
+  logic [6:0] strip_options;
+  logic multicast_plain;
+  logic multicast_options;
   logic [4:0] option_len [WORDS];
   logic option_critical [WORDS];
-  logic [WORDS:0] dmac_group [PLACES];
 
   always_comb begin
     udp_port = '0;
-    tunnel_byte0 = '0;
+    tunnel_flags = '0;
     tunnel_protocol = '0;
     tunnel_vni = '0;
-    option_start = '0;
+    inner_base = '0;
+    strip_plain = '0;
+    strip_options = '0;
+    multicast_plain = 1'b0;
+    multicast_options = 1'b0;
     for (int w = 0; w < WORDS; w++) begin
       option_len[w] = '0;
       option_critical[w] = 1'b0;
     end
     for (int k = 0; k < PLACES; k++) begin
-      if (place[k]) begin
+      if (first_place[k]) begin
         udp_port = udp_port | {win[UDP_AT[k] + 2], win[UDP_AT[k] + 3]};
-        tunnel_byte0 = tunnel_byte0 | win[UDP_AT[k] + 8];
+        tunnel_flags = tunnel_flags | flags_at[k];
         tunnel_protocol = tunnel_protocol | {win[UDP_AT[k] + 10], win[UDP_AT[k] + 11]};
         tunnel_vni = tunnel_vni | {win[UDP_AT[k] + 12], win[UDP_AT[k] + 13], win[UDP_AT[k] + 14]};
-        option_start = option_start | 8'(UDP_AT[k] + 16);
+        inner_base = inner_base | 9'(UDP_AT[k] + 16 + 14);
+        strip_plain = strip_plain | 7'(UDP_AT[k] + 16);
+        strip_options = strip_options | strip_at[k];
+        multicast_plain = multicast_plain | win[UDP_AT[k] + 16][0];
+        multicast_options = multicast_options | multicast_at[k];
         for (int w = 0; w < WORDS; w++) begin
           option_len[w] = option_len[w] | win[UDP_AT[k] + 16 + 4*w + 3][4:0];
           option_critical[w] = option_critical[w] | win[UDP_AT[k] + 16 + 4*w + 2][7];
         end
       end
-      for (int j = 0; j <= WORDS; j++) begin
-        dmac_group[k][j] = place[k] & win[UDP_AT[k] + 16 + 4*j][0];
-      end
     end
   end
 
-  // outer checks
+  // outer checks for the early fields
   logic ipv4_bad;
   logic ipv6_bad;
   logic ip_ok;
@@ -226,21 +261,7 @@ module vgw_parser
   logic udp_on;
   logic vxlan;
   logic geneve;
-  logic exc_port;
-  logic vxlan_on;
-  logic geneve_on;
-  logic exc_version;
   logic geneve_ok;
-  logic [5:0] option_words;
-  logic options_long;
-  logic parsed;
-  logic [8:0] strip;
-  logic [8:0] inner_end;
-  logic length_short;
-  logic exc_inner_far;
-  logic walk_on;
-  logic bad_outer;
-  logic multicast;
 
   always_comb begin
     ipv4_bad = (ip_byte0[7:4] != 4'd4) | (ip_byte9 != 8'd17) | ip_byte6[5] | ({ip_byte6[4:0], ip_byte7} != 13'd0);
@@ -254,35 +275,7 @@ module vgw_parser
     udp_on = ip_ok & ~exc_ip;
     vxlan = udp_port == cfg.vxlan_port;
     geneve = ~vxlan & (udp_port == cfg.geneve_port);
-    exc_port = udp_on & ~vxlan & ~geneve;
-    vxlan_on = udp_on & vxlan;
-    geneve_on = udp_on & geneve;
-    exc_version = geneve_on & (tunnel_byte0[7:6] != 2'd0);
-    geneve_ok = geneve_on & (tunnel_byte0[7:6] == 2'd0);
-    if (geneve_ok) begin
-      option_words = tunnel_byte0[5:0];
-    end else begin
-      option_words = 6'd0;
-    end
-    options_long = option_words > 6'(WORDS);
-    parsed = vxlan_on | (geneve_ok & ~options_long);
-    strip = {1'b0, option_start} + {1'b0, option_words, 2'b00};
-    inner_end = strip + 9'd14;
-    length_short = parsed & ({5'd0, inner_end} > first_desc.len);
-    exc_inner_far = parsed & (inner_end > 9'(WINDOW_BYTES));
-    walk_on = geneve_ok & ~options_long & (option_words != 6'd0);
-    bad_outer = ~(first_ipv4 | first_ipv6) |
-                (first_ipv4 & ipv4_bad) |
-                (first_ipv6 & ipv6_bad) |
-                (vxlan_on & ~tunnel_byte0[3]) |
-                (geneve_ok & (tunnel_protocol != 16'h6558)) |
-                length_short;
-    multicast = 1'b0;
-    for (int k = 0; k < PLACES; k++) begin
-      for (int j = 0; j <= WORDS; j++) begin
-        multicast = multicast | (dmac_group[k][j] & (option_words == 6'(j)));
-      end
-    end
+    geneve_ok = udp_on & geneve & (tunnel_flags[7:6] == 2'd0);
   end
 
   // inner parse for encapsulation
@@ -345,18 +338,115 @@ module vgw_parser
       end else begin
         early.src_addr <= ipv6_source;
       end
-      early.strip_len <= strip[6:0];
-      early.inner_mcast <= multicast;
+      if (geneve_ok) begin
+        early.strip_len <= strip_options;
+        early.inner_mcast <= multicast_options;
+      end else begin
+        early.strip_len <= strip_plain;
+        early.inner_mcast <= multicast_plain;
+      end
     end
   end
 
-  // option walk, a quarter of the words per cycle
+  // The late checks have until edge 6, so the header bits behind them are
+  // registered with the early fields and judged over the next two cycles.
   typedef struct packed {
-    logic dir;
+    logic bad;
+    logic exc_ip;
+    logic udp_on;
+    logic vxlan;
+    logic geneve;
+    logic protocol_ok;
+    logic [7:0] flags;
+    logic [8:0] inner_base;
+    logic [13:0] len;
+  } outer_t;
+
+  typedef struct packed {
+    logic bad;
+    logic exc_ip;
+    logic exc_tunnel;
+    logic options_long;
+    logic parsed;
+    logic walk_on;
+    logic [8:0] inner_end;
+    logic [13:0] len;
+  } check_t;
+
+  typedef struct packed {
     logic bad;
     logic exc_ip;
     logic exc_tunnel;
     logic exc_options;
+    logic walk_on;
+  } verdict_t;
+
+  outer_t outer;
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      outer.bad <= ~(first_ipv4 | first_ipv6) | (first_ipv4 & ipv4_bad) | (first_ipv6 & ipv6_bad);
+      outer.exc_ip <= exc_ip;
+      outer.udp_on <= udp_on;
+      outer.vxlan <= vxlan;
+      outer.geneve <= geneve;
+      outer.protocol_ok <= tunnel_protocol == 16'h6558;
+      outer.flags <= tunnel_flags;
+      outer.inner_base <= inner_base;
+      outer.len <= first_desc.len;
+    end
+  end
+
+  // tunnel and option length checks
+  logic outer_vxlan;
+  logic outer_geneve;
+  logic outer_geneve_ok;
+  logic [5:0] option_words;
+  logic options_long;
+  check_t check;
+
+  always_comb begin
+    outer_vxlan = outer.udp_on & outer.vxlan;
+    outer_geneve = outer.udp_on & outer.geneve;
+    outer_geneve_ok = outer_geneve & (outer.flags[7:6] == 2'd0);
+    if (outer_geneve_ok) begin
+      option_words = outer.flags[5:0];
+    end else begin
+      option_words = 6'd0;
+    end
+    options_long = option_words > 6'(WORDS);
+  end
+
+  always_ff @(posedge clk) begin
+    check.bad <= outer.bad |
+                 (outer_vxlan & ~outer.flags[3]) |
+                 (outer_geneve_ok & ~outer.protocol_ok);
+    check.exc_ip <= outer.exc_ip;
+    check.exc_tunnel <= (outer.udp_on & ~outer.vxlan & ~outer.geneve) | (outer_geneve & ~outer_geneve_ok);
+    check.options_long <= outer_geneve_ok & options_long;
+    check.parsed <= outer_vxlan | (outer_geneve_ok & ~options_long);
+    check.walk_on <= outer_geneve_ok & ~options_long & (option_words != 6'd0);
+    check.inner_end <= outer.inner_base + {1'b0, option_words, 2'b00};
+    check.len <= outer.len;
+  end
+
+  // inner frame against the packet length and the window
+  verdict_t verdict [2];
+
+  always_ff @(posedge clk) begin
+    verdict[0].bad <= check.bad | (check.parsed & ({5'd0, check.inner_end} > check.len));
+    verdict[0].exc_ip <= check.exc_ip;
+    verdict[0].exc_tunnel <= check.exc_tunnel;
+    verdict[0].exc_options <= check.options_long | (check.parsed & (check.inner_end > 9'(WINDOW_BYTES)));
+    verdict[0].walk_on <= check.walk_on;
+    verdict[1] <= verdict[0];
+  end
+
+  // Option walk, a quarter of the words per cycle. It runs on the raw
+  // option length of every packet, and its result counts only with walk_on.
+  typedef struct packed {
+    logic dir;
+    logic bad;
     logic critical;
     logic [15:0] entropy;
     logic inner_ip;
@@ -412,16 +502,13 @@ module vgw_parser
   always_ff @(posedge clk) begin
     if (fire) begin
       walk[0].dir <= first_desc.dir;
-      walk[0].bad <= bad_outer;
-      walk[0].exc_ip <= exc_ip;
-      walk[0].exc_tunnel <= exc_port | exc_version;
-      walk[0].exc_options <= (geneve_ok & options_long) | exc_inner_far;
+      walk[0].bad <= 1'b0;
       walk[0].critical <= 1'b0;
       walk[0].entropy <= entropy;
       walk[0].inner_ip <= inner_v4 | inner_v6;
       walk[0].inner_ecn <= ecn;
-      walk[0].words <= option_words;
-      walk[0].next <= WORDS'(walk_on);
+      walk[0].words <= tunnel_flags[5:0];
+      walk[0].next <= WORDS'(1);
       walk_len[0] <= option_len;
       walk_critical[0] <= option_critical;
     end
@@ -434,23 +521,32 @@ module vgw_parser
 
   // late information, one reason in the order ip, tunnel, options, critical
   walk_t last;
+  verdict_t final_verdict;
+  logic last_bad;
+  logic last_critical;
 
   assign last = walk_next[WALK_STAGES - 1];
+  assign final_verdict = verdict[1];
+
+  always_comb begin
+    last_bad = final_verdict.bad | (final_verdict.walk_on & last.bad);
+    last_critical = final_verdict.walk_on & last.critical;
+  end
 
   always_ff @(posedge clk) begin
     late.entropy <= last.entropy;
     late.inner_ip <= last.inner_ip;
     late.inner_ecn <= last.inner_ecn;
-    late.malformed <= last.dir & last.bad;
-    if (~last.dir | last.bad) begin
+    late.malformed <= last.dir & last_bad;
+    if (~last.dir | last_bad) begin
       late.exception <= EXC_NONE;
-    end else if (last.exc_ip) begin
+    end else if (final_verdict.exc_ip) begin
       late.exception <= EXC_IP;
-    end else if (last.exc_tunnel) begin
+    end else if (final_verdict.exc_tunnel) begin
       late.exception <= EXC_TUNNEL;
-    end else if (last.exc_options) begin
+    end else if (final_verdict.exc_options) begin
       late.exception <= EXC_OPTIONS;
-    end else if (last.critical) begin
+    end else if (last_critical) begin
       late.exception <= EXC_CRITICAL;
     end else begin
       late.exception <= EXC_NONE;

@@ -1,5 +1,6 @@
 FLOW_BUILD ?= build/vgw_slice
-OPT_BYTES ?= 32
+# the top parameter's default, so the netlist is the design that sign-off reads
+OPT_BYTES ?= $(shell sed -n 's/.*parameter int OPT_BYTES = \([0-9]*\).*/\1/p' rtl/vgw_slice.sv)
 THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SDC ?= constraints/func.sdc

@@ -1,7 +1,7 @@
 module vgw_encap
   import vgw_pkg::*;
 #(
-  parameter int OPT_BYTES = 32
+  parameter int OPT_BYTES = 16
 ) (
   input  config_t cfg,
   input  result_t result,

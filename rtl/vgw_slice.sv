@@ -1,7 +1,7 @@
 module vgw_slice
   import vgw_pkg::*;
 #(
-  parameter int OPT_BYTES = 32
+  parameter int OPT_BYTES = 16
 ) (
   input logic clk,
   input logic rst_n,

@@ -13,9 +13,9 @@ module vgw_slice_tb;
   localparam int REP_WIDTH = 1 + 64 + 10 + 6 + 14 + 1;
 
   // clocks and resets
-  logic clk = 1'b0;
+  logic clk;
   logic rst_n = 1'b1;
-  logic pclk = 1'b0;
+  logic pclk;
   logic presetn = 1'b1;
 
   // ingress
@@ -182,10 +182,17 @@ module vgw_slice_tb;
     end
   endfunction
 
-  // clocks
+  // clocks, or one scan clock on both clk and pclk
   real clk_high = 0.471;
   real clk_low = 0.472;
   bit wrck_enable = 1'b1;
+  logic clk_free = 1'b0;
+  logic pclk_free = 1'b0;
+  bit scan_clock = 1'b0;
+  logic scan_clk = 1'b0;
+
+  assign clk = scan_clock ? scan_clk : clk_free;
+  assign pclk = scan_clock ? scan_clk : pclk_free;
 
   initial begin
     real period_ns;
@@ -197,15 +204,15 @@ module vgw_slice_tb;
     clk_high = (period_ps / 2) / 1000.0;
     clk_low = (period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(clk_low) clk = 1'b1;
-      #(clk_high) clk = 1'b0;
+      #(clk_low) clk_free = 1'b1;
+      #(clk_high) clk_free = 1'b0;
     end
   end
 
   initial begin
     #2.5;
     forever begin
-      #5 pclk = ~pclk;
+      #5 pclk_free = ~pclk_free;
     end
   end
 
@@ -238,6 +245,23 @@ module vgw_slice_tb;
 
   // case files
 
+  // $sscanf counts are not portable when the line ends before the format does
+  function automatic int token_count(string line);
+    int tokens;
+    bit in_token;
+    tokens = 0;
+    in_token = 1'b0;
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        in_token = 1'b0;
+      end else if (!in_token) begin
+        in_token = 1'b1;
+        tokens++;
+      end
+    end
+    return tokens;
+  endfunction
+
   function automatic void parse_step(string line, int line_number);
     step_t step;
     string tag;
@@ -265,10 +289,11 @@ module vgw_slice_tb;
     end
     if (kind == "rst" || kind == "wait" || kind == "ready" || kind == "stall" || kind == "clock"
         || kind == "figure") begin
-      count = $sscanf(line, "%s %s %d %s %h %h %h", tag, kind, wait_packets, target, v0, v1, v2) - 4;
+      void'($sscanf(line, "%s %s %d %s %h %h %h", tag, kind, wait_packets, target, v0, v1, v2));
+      count = token_count(line) - 4;
     end else begin
-      count = $sscanf(line, "%s %s %d %h %h %h %h %h %h", tag, kind, wait_packets, v0, v1, v2, v3, v4,
-                      v5) - 3;
+      void'($sscanf(line, "%s %s %d %h %h %h %h %h %h", tag, kind, wait_packets, v0, v1, v2, v3, v4, v5));
+      count = token_count(line) - 3;
     end
     step.kind = kind;
     step.target = target;
@@ -978,11 +1003,19 @@ module vgw_slice_tb;
   logic [2:0] instruction = 3'b000;
   int mbist_start = 0;
 
+  bit chain_test = 1'b0;
+
+  // the bench's instruction follows the update edge by 2 ns, so that edge is not checked
   function automatic void watch_test_port();
-    if (rst_n && !core_tainted && instruction != 3'b011 && instruction != 3'b100 && wpo !== '0) begin
-      fail($sformatf("wpo %h not zero outside the parallel test instructions", wpo));
+    bit parallel;
+    if (chain_test) return;
+    parallel = (instruction == 3'b011 || instruction == 3'b100);
+    if (!parallel && !updatewr && wpo !== '0) begin
+      fail($sformatf("wpo %h not zero outside the parallel test instructions (instruction %03b)", wpo,
+                     instruction));
     end
     wpi = 16'($urandom);
+    if (!parallel) wpc_shift = 1'($urandom);
   endfunction
 
   always @(negedge clk) begin
@@ -1232,30 +1265,36 @@ module vgw_slice_tb;
     end
   endtask
 
-  task automatic check_bypass(int line);
+  // held < 0: capture first; else WBY must still hold that bit
+  task automatic check_bypass(int line, int held);
     logic [8:0] pattern;
     logic [8:0] seen;
+    logic [8:0] expected;
     bit out;
     wrapper_align();
     pattern = 9'b1_0110_0101;
-    wrapper_cycle(1'b0, 1'b0, 1'b1, 1'b0, 1'b1, out);
+    if (held < 0) begin
+      wrapper_cycle(1'b0, 1'b0, 1'b1, 1'b0, 1'b1, out);
+    end
     for (int i = 0; i < 9; i++) begin
       wrapper_cycle(1'b0, 1'b1, 1'b0, 1'b0, pattern[i], out);
       seen[i] = out;
     end
     wrapper_cycle(1'b0, 1'b0, 1'b0, 1'b0, 1'b0, out);
-    if (seen !== {pattern[7:0], 1'b0}) begin
-      fail($sformatf("WBY shifted out %09b for %09b after a capture (case line %0d), expected %09b", seen,
-                     pattern, line, {pattern[7:0], 1'b0}));
+    expected = {pattern[7:0], held > 0};
+    if (seen !== expected) begin
+      fail($sformatf("WBY shifted out %09b for %09b %s (case line %0d), expected %09b", seen, pattern,
+                     pick(held < 0, "after a capture", "without a capture"), line, expected));
     end
   endtask
 
-  task automatic shift_data(int count);
+  // fill < 0: random serial input
+  task automatic shift_data(int count, int fill);
     bit out;
     wrapper_align();
     wrapper_cycle(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, out);
     for (int i = 0; i < count; i++) begin
-      wrapper_cycle(1'b0, 1'b1, 1'b0, 1'b0, 1'($urandom), out);
+      wrapper_cycle(1'b0, 1'b1, 1'b0, 1'b0, fill < 0 ? 1'($urandom) : 1'(fill), out);
     end
     wrapper_cycle(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, out);
     wrapper_cycle(1'b0, 1'b0, 1'b0, 1'b0, 1'b0, out);
@@ -1268,6 +1307,66 @@ module vgw_slice_tb;
     end
     @(negedge clk);
     wpc_shift = 1'b0;
+  endtask
+
+  // The chains are empty in the RTL and stitched in the netlist, so each chain's length is found
+  // as the delay, up to the bound, at which wpo repeats wpi. Scan cells drive the chain from QN,
+  // so a chain of odd length inverts.
+  task automatic check_chains(int bound, int window, int line);
+    logic [15:0] sent[$];
+    logic [15:0] seen[$];
+    int total;
+    int shortest;
+    int longest;
+    total = bound + window;
+    chain_test = 1'b1;
+    @(negedge pclk_free);
+    @(negedge clk_free);
+
+    // switch while both clocks are low
+    scan_clk = 1'b0;
+    scan_clock = 1'b1;
+    wpc_shift = 1'b1;
+    for (int k = 0; k < total; k++) begin
+      wpi = 16'($urandom);
+      sent.push_back(wpi);
+      #4;
+      seen.push_back(wpo);
+      #1;
+      scan_clk = 1'b1;
+      #5;
+      scan_clk = 1'b0;
+    end
+    wpc_shift = 1'b0;
+    @(negedge pclk_free);
+    @(negedge clk_free);
+    scan_clock = 1'b0;
+    chain_test = 1'b0;
+    shortest = bound + 1;
+    longest = -1;
+    for (int i = 0; i < 16; i++) begin
+      int found;
+      found = -1;
+      for (int length = 0; length <= bound && found < 0; length++) begin
+        bit match;
+        match = 1'b1;
+        for (int k = length; k < total; k++) begin
+          if (seen[k][i] !== (sent[k - length][i] ^ 1'(length))) begin
+            match = 1'b0;
+            break;
+          end
+        end
+        if (match) found = length;
+      end
+      if (found < 0) begin
+        fail($sformatf("chain %0d (case line %0d): the pattern at wpi did not reach wpo within %0d cycles",
+                       i, line, bound));
+      end else begin
+        if (found < shortest) shortest = found;
+        if (found > longest) longest = found;
+      end
+    end
+    $display("scan chains of instruction %03b: %0d to %0d cells", instruction, shortest, longest);
   endtask
 
   task automatic read_mbist(logic [16:0] expected, logic [16:0] mask, int line);
@@ -1503,8 +1602,9 @@ module vgw_slice_tb;
       end
       "wir": shift_instruction(3'(step.value[0]), 1'b1, int'(step.value[1]), step.line);
       "wirshift": shift_instruction(3'(step.value[0]), 1'b0, int'(step.value[1]), step.line);
-      "wby": check_bypass(step.line);
-      "dr": shift_data(int'(step.value[0]));
+      "wby": check_bypass(step.line, step.count >= 1 ? int'(step.value[0]) : -1);
+      "dr": shift_data(int'(step.value[0]), step.count >= 2 ? int'(step.value[1]) : -1);
+      "chains": check_chains(int'(step.value[0]), int'(step.value[1]), step.line);
       "wp": parallel_shift(int'(step.value[0]));
       "mbist": read_mbist(17'(step.value[0]), 17'(step.value[1]), step.line);
       "blocked": check_blocked(int'(step.value[0]), step.line);

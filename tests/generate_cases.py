@@ -27,11 +27,17 @@ NAME.in
     wir CODE OLD             load an instruction; OLD is the expected
                              content of the shift register (8: unchecked)
     wirshift CODE OLD        shift without the update
-    wby                      check the bypass register
+    wby [HELD]               check the bypass register after a capture, or
+                             without one that it still holds bit HELD
     mbist DATA MASK          capture and shift the memory test result
-    dr N                     capture and shift N bits of the selected data
-                             register, unchecked
+    dr N [BIT]               capture and shift N bits of the selected data
+                             register, unchecked, with wsi random or BIT
     wp N                     N clk cycles of parallel scan shift, unchecked
+    chains BOUND WINDOW      on one scan clock at clk and pclk, shift a
+                             random pattern through every parallel chain;
+                             it must reach wpo after at most BOUND cycles,
+                             inverted after an odd number, compared over
+                             BOUND + WINDOW cycles
     blocked N                ing_ready must stay low N cycles
     unblocked N              ing_ready must rise within N cycles
     figure NAME              print FIGURE NAME
@@ -85,6 +91,10 @@ UDP_PORTS_RESET = 0x17C112B5
 TUNNEL_CTRL_RESET = 0x40
 DEFAULT_OPT_BYTES = 32
 
+# parallel chains: empty in the RTL, under 2,048 cells each on the netlist, under 256 for the boundary
+CHAIN_BOUND = {WP_INTEST: 2048, WP_EXTEST: 256}
+CHAIN_WINDOW = 48
+
 
 def opt_bytes_of_design():
     # the cases follow the default of the top's parameter
@@ -113,6 +123,7 @@ BD_GENEVE_FULL = 7
 BD_METERED = 9
 BD_INVALID = 10
 BD_TEMPLATE_LONG = 13
+BD_GENEVE_ODD = (14, 15, 16, 17)
 BD_SPARSE = 300
 BD_SINGLE = 301
 BD_LAST = 1023
@@ -129,6 +140,7 @@ VNI_SPARSE = 0x00012C
 TEMPLATE_SHORT = 3
 TEMPLATE_FULL = 4
 TEMPLATE_LONG = 5
+TEMPLATE_ODD = (6, 7, 8, 9)
 
 PEER_IPV4 = mapped(ipv4("10.0.0.2"))
 PEER_IPV6 = ipv6("2001:db8::2")
@@ -170,11 +182,20 @@ class Fixture:
         tables.set_domain(BD_SINGLE, 0x00012D)
         tables.set_domain(BD_LAST, VNI_LAST, template=TEMPLATE_SHORT, geneve=True)
         tables.set_template(TEMPLATE_SHORT, Option(0x0102, 0x03, bytes(range(1, 5))).encode())
-        full = (Option(0x0105, 0x11, bytes(range(0x20, 0x2C))).encode()
-                + Option(0xFFFF, 0x7F, bytes(range(0x40, 0x4C))).encode())
+        # the longest template that stays inline: two options filling min(OPT_BYTES, 32)
+        half = min(OPT_BYTES, 32) // 2
+        full = (Option(0x0105, 0x11, bytes(range(0x20, 0x20 + half - 4))).encode()
+                + Option(0xFFFF, 0x7F, bytes(range(0x40, 0x40 + half - 4))).encode())
         tables.set_template(TEMPLATE_FULL, full)
         long_row = bytes(range(0x80, 0xA0))
         tables.set_template(TEMPLATE_LONG, long_row, length=9)
+
+        # geneve templates of an odd number of words
+        for n, (bd, template) in enumerate(zip(BD_GENEVE_ODD, TEMPLATE_ODD)):
+            words = 2 * n + 1
+            tables.set_domain(bd, 0x0D1000 + bd, template=template, geneve=True)
+            tables.set_template(template, Option(0x0110 + n, 0x20 + n, bytes(
+                range(0x30 + 16 * n, 0x30 + 16 * n + 4 * (words - 1)))).encode())
 
         # bitmaps, fabric ports included so that pruning shows
         tables.set_bitmap(BD_VXLAN, 0x00FF00FF00FF00FF)
@@ -291,6 +312,9 @@ class Case:
     def table_read(self, table, index, other=None, wait=0):
         row = self.tables.read(table, index)
         length = self.tables.template_length[index] if table == TABLE_TMPL else 0
+        return self.table_read_value(table, index, row, length, other, wait)
+
+    def table_read_value(self, table, index, row, length=0, other=None, wait=0):
         values = [table, index, length, row]
         if other is not None:
             values += [other[1], other[0]]
@@ -623,6 +647,62 @@ def geneve_options(rng, total, critical=False):
     return options
 
 
+def walk_option_list(rng, start, length, total, critical_last):
+    # data words read as critical or overlong option headers, so that a walk step that lands
+    # inside an option's data changes the outcome
+    def data_word():
+        if critical_last:
+            return bytes([rng.getrandbits(8), rng.getrandbits(8), rng.getrandbits(7), 0x1F])
+        return bytes([rng.getrandbits(8), rng.getrandbits(8), 0x80 | rng.getrandbits(7),
+                      rng.randrange(0, 4)])
+
+    def filler(words):
+        options = []
+        while words:
+            size = rng.randrange(0, min(words, 4))
+            options.append(Option(rng.getrandbits(16), rng.getrandbits(7),
+                                  b"".join(data_word() for _ in range(size))))
+            words -= size + 1
+        return options
+
+    options = filler(start)
+    options.append(Option(rng.getrandbits(16), rng.getrandbits(7),
+                          b"".join(data_word() for _ in range(length))))
+    options += filler(total - start - 1 - length)
+    if critical_last:
+        options[-1].option_type |= 0x80
+    return options
+
+
+def add_address_pairs(fixture, rng):
+    # endpoint and next-hop rows at sets that differ in one address bit, in both ways
+    tables = fixture.tables
+    used = set()
+    for table in (TABLE_EP0, TABLE_EP1, TABLE_NH0, TABLE_NH1):
+        used |= set(tables.rows[table])
+    used |= {endpoint_set(PEER_UNKNOWN), endpoint_set(PEER_UNKNOWN ^ 1 << 100)}
+    candidates = list(range(256))
+    rng.shuffle(candidates)
+    destinations = []
+    for way in (0, 1):
+        for position in range(8):
+            for high in candidates:
+                low = high ^ 1 << position
+                if high >> position & 1 and not {high, low} & used:
+                    break
+            for set_index in (high, low):
+                if rng.random() < 0.5:
+                    address = mapped(rng.getrandbits(32))
+                else:
+                    address = rng.getrandbits(128) | 1 << 127
+                tables.install_endpoint(address, NextHopRow(
+                    True, random_mac(rng), vlan_present=rng.random() < 0.5, vlan_id=rng.getrandbits(12),
+                    df=rng.random() < 0.5, ecn_copy=rng.random() < 0.5), way=way, set_index=set_index)
+                used.add(set_index)
+                destinations.append(way << 8 | set_index)
+    return destinations
+
+
 def run_exceptions():
     fixture = Fixture()
     case = Case("exceptions", fixture, 41)
@@ -723,6 +803,24 @@ def run_exceptions():
     add(encap(rng, fixture, 64, dest=fixture.peer4, kind="ipv4", tags=(1, 2)))
     add(encap(rng, fixture, 64, dest=fixture.peer4, kind="ipv6", tags=((TPID_STAG, 3),)))
 
+    # geneve templates of an odd number of words
+    for bd in BD_GENEVE_ODD:
+        for dest in fixture.unicast:
+            add(encap(rng, fixture, rng.randrange(14, 200), bd=bd, dest=dest))
+
+    # rows at endpoint sets that differ in one address bit
+    for dest in add_address_pairs(fixture, rng):
+        add(encap(rng, fixture, rng.randrange(40, 120), bd=rng.choice([BD_VXLAN, BD_GENEVE]), dest=dest))
+
+    # every option length at every start word of the inline option walk
+    words = OPT_BYTES // 4
+    for critical_last in (False, True):
+        for start in range(words):
+            for length in range(words - start):
+                total = rng.randrange(start + 1 + length, words + 1)
+                options = walk_option_list(rng, start, length, total, critical_last)
+                add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True, options=options)))
+
     # longest packets
     add(decap(rng, decap_frame(rng, inner(16383 - 50), VNI_VXLAN)))
     longest = 16383 - header_length(fixture, BD_GENEVE_FULL, fixture.peer6)
@@ -751,6 +849,18 @@ def run_exceptions():
     case.read(ADDRESS_TUNNEL_CTRL, HOP_LIMIT)
     case.write(ADDRESS_STAGE + 8, 0xA5A5A5A5, strobe=0x9)
     case.read(ADDRESS_STAGE + 8, 0xA50000A5, mask=0xFF0000FF)
+
+    # staging registers keep their contents through writes that end with an error
+    for pattern in (0x5A5A5A5A, 0xA5A5A5A5):
+        staged = [pattern ^ 0x01010101 * word for word in range(8)]
+        for word, value in enumerate(staged):
+            case.write(ADDRESS_STAGE + 4 * word, value)
+        case.write(0x008, ~pattern, error=ERR_ERROR)
+        case.write(ADDRESS_TABLE_CMD, table_command(9, 0), error=ERR_ERROR)
+        case.write(ADDRESS_TABLE_CMD, table_command(TABLE_NH1, 256), error=ERR_ERROR)
+        case.write(ADDRESS_SRC_IPV4 + 0x400, pattern, error=ERR_ERROR)
+        for word, value in enumerate(staged):
+            case.read(ADDRESS_STAGE + 4 * word, value)
     for table, index in ((TABLE_VNI0, vni_hash0(VNI_VXLAN)), (TABLE_EP1, fixture.peer6_way1 & 0xFF),
                          (TABLE_NH0, fixture.peer4 & 0xFF), (TABLE_ATTR, BD_VXLAN >> 2),
                          (TABLE_BMAP, BD_LAST >> 2), (TABLE_TMPL, TEMPLATE_LONG),
@@ -1102,7 +1212,15 @@ def run_mbist():
     case.step("wir", WS_BYPASS, WS_MBIST)
     case.step("wby")
 
-    # a second run cut short by wrstn with wrck stopped
+    # the last write element leaves zeros in every macro row; template lengths are not in a
+    # macro, so either length is accepted
+    for table in range(TABLE_TMPL + 1):
+        written = [index for index, row in sorted(case.tables.rows[table].items()) if row]
+        for index in sorted({written[-1], TABLE_DEPTHS[table] - 1}):
+            length = case.tables.template_length[index] if table == TABLE_TMPL else 0
+            case.table_read_value(table, index, 0, length, other=(0, 0))
+
+    # a second run cut short by wrstn with wrck stopped, after which WBY is the serial register
     case.step("wir", WS_MBIST, WS_BYPASS)
     case.step("blocked", 100)
     case.step("clock", 0, target="wrck")
@@ -1110,6 +1228,7 @@ def run_mbist():
     case.step("unblocked", 40)
     case.step("rst", 1, target="wrap")
     case.step("clock", 1, target="wrck")
+    case.step("wby")
     case.step("wir", WS_BYPASS, WS_BYPASS)
 
     # tables written again after the memory test
@@ -1120,19 +1239,34 @@ def run_mbist():
     case.drain()
     case.check_counters()
 
-    # the scan instructions leave every flop undefined, so both resets and a new setup follow
+    # the scan instructions leave every flop undefined, so both resets and a new setup follow;
+    # WBY is not selected in the serial ones and keeps the last bit of the bypass check
+    case.step("wby")
     previous = WS_BYPASS
     for code in (WS_EXTEST, WS_INTEST_SCAN, WP_INTEST, WP_EXTEST):
         case.step("wir", code, previous)
-        if code in (WS_EXTEST, WS_INTEST_SCAN):
+        if code == WS_EXTEST:
             # output pins follow the boundary cells here
             case.step("dr", 40)
+        elif code == WS_INTEST_SCAN:
+            case.step("dr", 40, 0)
         else:
+            if code == WP_INTEST:
+                case.step("wby", 1)
             case.step("blocked", 20)
+            case.step("chains", CHAIN_BOUND[code], CHAIN_WINDOW)
             case.step("wp", 64)
             case.step("wby")
         previous = code
-    case.step("wir", WS_BYPASS, previous)
+
+    # wrstn with wrck stopped returns WP_EXTEST to WS_BYPASS at once, and wpo falls to zero
+    case.step("clock", 0, target="wrck")
+    case.step("rst", 0, target="wrap")
+    case.step("wait", 20, target="clk")
+    case.step("rst", 1, target="wrap")
+    case.step("clock", 1, target="wrck")
+    case.step("wby")
+    case.step("wir", WS_BYPASS, WS_BYPASS)
     case.step("rst", 0, target="core")
     case.step("rst", 0, target="apb")
     case.step("wait", 4, target="pclk")

@@ -8,4 +8,9 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# microns a pixel; the README's picture uses a coarser one
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

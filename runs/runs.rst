@@ -1,0 +1,57 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Setup slack is at SS (0.63 V, 100 C) with
+5% derates, 10% on the macros and 30 ps of uncertainty; hold is at SS with ideal clocks until a
+clock tree exists. Area is standard cells without taps, macros apart (16,741 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - OPT_BYTES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - first placement
+     - ``9873e39``
+     - 32
+     - placement
+     - -9.8
+     - -16.8
+     - -9.5
+     - not routed
+     - not routed
+     - 87,993
+     - 15,478
+   * - OPT_BYTES 16
+     - ``17310b2``, OPT_BYTES set to 16
+     - 16
+     - placement
+     - -474.4
+     - -2,823.6
+     - -9.3
+     - not routed
+     - not routed
+     - 82,772
+     - 14,391
+   * - parser and checksum regrouped
+     - ``fe1d595``
+     - 16
+     - placement
+     - +23.5
+     - 0.0
+     - -9.4
+     - not routed
+     - not routed
+     - 82,691
+     - 14,459
+
+Records: ``opt-bytes-sizing.rst`` (the first synthesis at every OPT_BYTES),
+``first-placement.rst`` (the placed design and the parser's long path).

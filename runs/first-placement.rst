@@ -61,6 +61,15 @@ difference, and all twelve bench runs pass.
 The worst paths left are ``u_buffer.filled`` to ``u_ingress.beats_used`` (+23.5 ps), the
 realignment's packet counter (+27.9 ps) and the template macro's BIST compare (+28.2 ps).
 
+Floorplan check
+---------------
+
+The project's floorplan check passed on both placed designs. It was seen to fail on two bad
+inputs, a copy of the placed DEF with one macro turned and one with a pin moved::
+
+    u_attr.u_ram is R180
+    pin rep_valid ... not on the east edge from 0.0 to 146.9 um
+
 Not checked
 -----------
 

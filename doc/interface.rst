@@ -400,7 +400,7 @@ APB
      - in
      - north
      - 40% of pclk
-     - Byte address. Bits 1 and 0 are ignored.
+     - Byte address of a 32-bit register; bits 1 and 0 must be 0.
    * - ``apb_pwdata``
      - 32
      - in
@@ -976,7 +976,8 @@ access ends with ``apb_pready`` high for one cycle, with ``apb_pslverr``
 and, on a read, ``apb_prdata``. ``apb_pstrb`` applies byte by byte to every
 writable register but the drop counters. Reserved bits read 0 and writes to
 them are ignored. A write to ID or STATUS is ignored and ends without an
-error. An unmapped address ends with an error and has no effect. An access
+error. An unmapped address, which includes any address whose bits 1 and 0
+are not both 0, ends with an error and has no effect. An access
 that ends with an error leaves TABLE_CMD and STAGE0 to STAGE7 unchanged.
 
 Local registers live on the ``pclk`` side and answer without the handshake.

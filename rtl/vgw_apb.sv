@@ -83,12 +83,16 @@ module vgw_apb
   logic is_command;
   logic is_forwarded;
 
+  // an unaligned address is unmapped, so the two low address bits keep their boundary cells
+  logic aligned;
+
   assign word = paddr_q[11:2];
-  assign is_id = word == 10'h000;
-  assign is_status = word == 10'h001;
-  assign is_stage = word[9:3] == 7'h08;
-  assign is_command = word == 10'h048;
-  assign is_forwarded = word[9:5] == 5'd0 && word[4:0] >= 5'd4 && word[4:0] <= 5'd22 && word[4:0] != 5'd7;
+  assign aligned = paddr_q[1:0] == 2'd0;
+  assign is_id = aligned && word == 10'h000;
+  assign is_status = aligned && word == 10'h001;
+  assign is_stage = aligned && word[9:3] == 7'h08;
+  assign is_command = aligned && word == 10'h048;
+  assign is_forwarded = aligned && word[9:5] == 5'd0 && word[4:0] >= 5'd4 && word[4:0] <= 5'd22 && word[4:0] != 5'd7;
 
   // staging and command
   logic [7:0][31:0] stage;

@@ -831,7 +831,9 @@ def run_exceptions():
 
     # registers
     case.read(ADDRESS_ID, ID_VALUE)
-    case.read(ADDRESS_ID | 3, ID_VALUE)
+    case.read(ADDRESS_ID | 3, 0, mask=0, error=ERR_ERROR)
+    case.read(ADDRESS_ID | 1, 0, mask=0, error=ERR_ERROR)
+    case.write(ADDRESS_SRC_MAC_HI | 2, 0x1234, error=ERR_ERROR)
     case.read(ADDRESS_STATUS, 0, mask=0x1)
     case.write(0x008, 0x12345678, error=ERR_ERROR)
     case.read(0x05C, 0, mask=0, error=ERR_ERROR)

@@ -9,6 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # placement, timing driven, then repair of slews and loads
 global_placement -timing_driven -density 0.60
+
+# scan chains stitched by placement, before repair sees the scan nets
+source [file dirname [info script]]/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

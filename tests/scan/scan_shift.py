@@ -20,6 +20,17 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 build = os.path.abspath(args.build)
 os.makedirs(build, exist_ok=True)
 
+
+# files are rewritten only when they change, so that Verilator skips a build whose inputs are the same
+def write_if_changed(path, text):
+    if os.path.exists(path):
+        with open(path) as old:
+            if old.read() == text:
+                return
+    with open(path, "w") as new:
+        new.write(text)
+
+
 # expected lengths and inversions, in the order the testbench reads them
 with open(args.description) as source:
     description = json.load(source)
@@ -31,8 +42,7 @@ expected += [chain["length"] for chain in chains]
 expected += [int(chain["inverted"]) for chain in chains]
 for name in ("WS_EXTEST", "WS_INTEST_SCAN"):
     expected += [instructions[name]["serial_length"], int(instructions[name]["serial_inverted"])]
-with open(os.path.join(build, "expected.mem"), "w") as memory:
-    memory.write("".join(f"{value:08x}\n" for value in expected))
+write_if_changed(os.path.join(build, "expected.mem"), "".join(f"{value:08x}\n" for value in expected))
 
 # cell models from the slow-corner Liberty; it leaves the clock gates out, so they are written here
 with open(args.netlist) as source:
@@ -42,23 +52,26 @@ for threshold in ("LVT", "RVT", "SLVT"):
     for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
         libraries += glob.glob(os.path.join(platform, "lib", "NLDM", f"asap7sc7p5t_{group}_{threshold}_SS_nldm_*.lib*"))
 cells = os.path.join(build, "cells.v")
-subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(sorted(libraries))}; write_verilog -noattr {cells}"],
+subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(sorted(libraries))}; write_verilog -noattr {cells}.new"],
                check=True)
-with open(cells) as source:
-    modeled = set(re.findall(r"^module (\w+)", source.read(), re.MULTILINE))
-with open(os.path.join(build, "clock_gates.v"), "w") as gates:
-    for master in sorted(masters - modeled):
-        if master.startswith("ICG"):
-            gates.write(f"""module {master} (input CLK, input ENA, input SE, output GCLK);
+with open(cells + ".new") as source:
+    text = source.read()
+write_if_changed(cells, text)
+modeled = set(re.findall(r"^module (\w+)", text, re.MULTILINE))
+gates = ""
+for master in sorted(masters - modeled):
+    if master.startswith("ICG"):
+        gates += f"""module {master} (input CLK, input ENA, input SE, output GCLK);
   reg enable;
   always @* if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
 endmodule
-""")
-        elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
-            gates.write(f"module {master} ();\nendmodule\n")
-        else:
-            sys.exit(f"no model for {master}")
+"""
+    elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        gates += f"module {master} ();\nendmodule\n"
+    else:
+        sys.exit(f"no model for {master}")
+write_if_changed(os.path.join(build, "clock_gates.v"), gates)
 
 # build and run
 macros = sorted(glob.glob(os.path.join(root, "tb", "macros", "*.sv")))

@@ -75,3 +75,51 @@ flow-ci: synth floorplan place check-floorplan eqcheck early
 TOOLS = signoff gatesyn laypnr eqcheck openroad verilator
 tools-check:
 	@for tool in $(TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# netlist simulations of the wrapper, the memory test and reset in four states, on SIM_NETLIST (rtl for the sources).
+# With a chain description in SIM_CHAINS the wrapper bench must find its serial lengths, else it measures them.
+SIM_NETLIST ?= $(FLOW_BUILD)/place.v
+SIM_BUILD ?= $(FLOW_BUILD)/netsim
+SIM_CHAINS ?=
+SIM_FAULT ?= +stuck_macro=u_nh1 +stuck_addr=173 +stuck_bit=21 +stuck_value=1
+POPPY_SIM = poppy sim -nospecify --seed 1 --threads $(THREADS)
+
+# $(1) bench, $(2) run, $(3) plusargs
+define netsim_run
+$(POPPY_SIM) -f $(SIM_BUILD)/$(1)/sources.f --top $(1)_tb $(3) > $(SIM_BUILD)/$(1)/$(2).log 2>&1; status=$$?; \
+  grep -v "^poppy: " $(SIM_BUILD)/$(1)/$(2).log; \
+  [ $$status -eq 0 ] && grep -q "simulation PASS$$" $(SIM_BUILD)/$(1)/$(2).log \
+  || { echo "$(2) simulation FAIL, log in $(SIM_BUILD)/$(1)/$(2).log"; exit 1; }
+endef
+NETSIM_PREPARE = python3 scripts/netsim.py --design $(SIM_NETLIST) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
+
+.PHONY: netsim netsim-wrapper netsim-mbist netsim-four-state
+
+netsim: netsim-wrapper netsim-mbist netsim-four-state
+
+netsim-wrapper:
+	@$(NETSIM_PREPARE) --bench wrapper --out $(SIM_BUILD)/wrapper
+	@$(call netsim_run,wrapper,wrapper)
+
+netsim-mbist:
+	@$(NETSIM_PREPARE) --bench mbist --out $(SIM_BUILD)/mbist
+	@$(call netsim_run,mbist,mbist)
+	@$(call netsim_run,mbist,mbist_fault,$(SIM_FAULT))
+
+netsim-four-state:
+	@$(NETSIM_PREPARE) --bench four_state --out $(SIM_BUILD)/four_state
+	@$(call netsim_run,four_state,four_state)
+
+# the chain and instruction description from the stitched layout, and the shift simulation through every chain
+SCAN_BUILD ?= $(FLOW_BUILD)/scan
+.PHONY: scan-description scan-shift
+
+scan-description: $(SCAN_BUILD)/chains.json
+$(SCAN_BUILD)/chains.json: $(FLOW_BUILD)/place.odb scripts/chain_description.tcl
+	@mkdir -p $(SCAN_BUILD)
+	DEF=$(FLOW_BUILD)/place.def OUT=$@ openroad -no_splash -exit scripts/chain_description.tcl > $(LOGS)/chain_description.log 2>&1 \
+	  || { tail -20 $(LOGS)/chain_description.log; exit 1; }
+
+scan-shift: $(SCAN_BUILD)/chains.json
+	python3 tests/scan/scan_shift.py --netlist $(FLOW_BUILD)/place.v --description $(SCAN_BUILD)/chains.json \
+	  --build $(SCAN_BUILD)/sim --threads $(THREADS)

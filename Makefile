@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG = signoff/vgw_slice.toml
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases cases-check bench mutants lock signoff clean
+.PHONY: all ci model-test cases cases-check bench mutants lock signoff clean bumps bumps-check
 
 all: place images
 
@@ -34,8 +34,16 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
+# supply feed points of the bumps, from the floorplan; the committed file must match
+bumps: build/vgw_slice/floorplan.odb scripts/bumps.py
+	$(PYTHON) scripts/bumps.py --def build/vgw_slice/floorplan.def --out signoff/bumps.toml
+
+bumps-check: build/vgw_slice/floorplan.odb scripts/bumps.py
+	$(PYTHON) scripts/bumps.py --def build/vgw_slice/floorplan.def --out build/vgw_slice/bumps.toml
+	diff signoff/bumps.toml build/vgw_slice/bumps.toml
+
 # what CI runs on every landing
-ci: tools-check model-test cases-check bench mutants flow-ci
+ci: tools-check model-test cases-check bench mutants flow-ci bumps-check
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

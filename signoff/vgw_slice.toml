@@ -1,10 +1,14 @@
-include = "signoff/vgw_slice.limits.toml"
+include = ["signoff/vgw_slice.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
+# a trial layout elsewhere: -D build=FOLDER
+[vars]
+build = "build/vgw_slice"
+
 [files]
-synth = "build/vgw_slice/synth/vgw_slice.v"
-def = "build/vgw_slice/layout/final.def"
-gds = "build/vgw_slice/layout/final.gds"
+synth = "$build/synth/vgw_slice.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -49,3 +53,62 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 
 [power]
 workload = "test=workload"
+
+# scan as the layout adds it
+[[inserted]]
+hold = { wpc_shift = 0, shiftwr = 0 }
+ports = ["wpo*", "wso"]
+stage = "layout"
+reason = "scan flops, their chains and lockup latches are added by the layout; wpo and wso then follow the last cell of a chain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and pclk trees"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.release_n", "u_rst_sync.release_n"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in clk and another in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.release_n"]
+reason = "apb reset, released through a synchronizer in pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["wrstn"]
+to = ["u_wrapper_ctrl.clock_select", "u_wrapper_ctrl.instruction", "u_wrapper_ctrl.instruction_shift", "u_wrapper_ctrl.memory_test", "u_wrapper_ctrl.test_mode"]
+reason = "IEEE 1500 asks for WS_BYPASS while wrstn is low even with wrck stopped, so the instruction register takes wrstn as an asynchronous clear; its outputs change only at an instruction update and reach clk through synchronizers"
+
+# handshake of table and configuration accesses, and the memory test result
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.access_req", "u_table_access.access_ack", "u_mbist.done", "u_mbist.fail"]
+reason = "request and acknowledge of the four-phase handshake; memory test done and fail flags, static once the run ends"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_write", "u_apb.access_strobe", "u_apb.access_table", "u_apb.stage", "u_apb.access_register", "u_apb.hold_data"]
+reason = "access fields held stable from before the request rises until the acknowledge is seen; the clk side captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_access.access_rlength", "u_table_access.row", "u_table_access.access_error"]
+reason = "response held stable from before the acknowledge rises until the request falls; the pclk side captures it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_addr", "u_mbist.fail_macro"]
+reason = "failing macro and address, static once the run is done; captured only while the synchronized done flag is set"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["wpo"]
+modes = ["capture"]
+reason = "the last lockup latch of a chain drives wpo, which the tester does not sample in the capture cycle"

@@ -39,17 +39,19 @@ set x [expr {$x + [macro_width $vni1]}]
 
 # endpoint column facing the VNI column over a shared channel, next-hop column back to back with it,
 # its pins toward the lookup logic at the inner corner
+# stacked macros keep a gap, since the pins next to their edges can't be reached across an abutting macro
+set stack_gap 1.08
 set ep0 [dict get $macros u_ep0]
 set ep1 [dict get $macros u_ep1]
 set x [expr {$x + [channel $vni1] + [channel $ep0]}]
 place_macro -macro_name [$ep0 getName] -location [list $x [expr {$top - [macro_height $ep0]}]] -orientation R0
-place_macro -macro_name [$ep1 getName] -location [list $x [expr {$top - [macro_height $ep0] - [macro_height $ep1]}]] -orientation R0
+place_macro -macro_name [$ep1 getName] -location [list $x [expr {$top - [macro_height $ep0] - $stack_gap - [macro_height $ep1]}]] -orientation R0
 set x [expr {$x + [macro_width $ep0]}]
-set y [expr {$top - [macro_height $ep0] - [macro_height $ep1]}]
+set y [expr {$top - [macro_height $ep0] - $stack_gap - [macro_height $ep1]}]
 foreach name {u_nh1 u_nh0} {
   set inst [dict get $macros $name]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
-  set y [expr {$y + [macro_height $inst]}]
+  set y [expr {$y + [macro_height $inst] + $stack_gap}]
 }
 set hub [expr {$inner - $x - [macro_width $inst]}]
 if {$hub < [channel $inst]} {

@@ -24,3 +24,42 @@ set channel_least 8.64
 
 # starting utilization of the scan-replaced cells and macros over the core
 set utilization_target 0.50
+
+# corners from the clock tree on: slow for setup, fast for hold
+set corners {slow SS fast FF}
+
+# clock tree: clock wires are estimated on M5, where they are routed, and the tree's buffers share the flops'
+# threshold, the first. The macros' views get an insertion delay (ps) inside their clock pins, which the tree
+# builder balances, so that the pins lead the registers' mean by about 55 ps at the fast corner. Buffers of the
+# delay that brings the apb tree to the core tree's latency:
+set clock_wire_layer M5
+set clock_buffers {}
+foreach size {4f 6f 8 10 12f 16f 24} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_[regsub {VT$} [lindex $vt_list 0] {}]
+}
+set macro_insertion_delay 100
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+
+# slack that repairs keep in hand (ps), and the delay cells that hold repair may use, which the weak-drive pattern
+# above bars
+set setup_margin 0
+set hold_margin 5
+set hold_cells {}
+foreach vt $vt_list {
+  foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_[regsub {VT$} $vt {}]
+  }
+}
+
+# global routing keeps a quarter of each signal layer's tracks for the detailed router
+set routing_adjustment 0.25
+
+# fillers and decaps of every threshold, one site wide and up
+set fill_cells {}
+foreach vt $vt_list {
+  set suffix [regsub {VT$} $vt {}]
+  lappend fill_cells FILLERxp5_ASAP7_75t_$suffix FILLER_ASAP7_75t_$suffix
+  foreach size {1 2 4 6 10} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$suffix
+  }
+}

@@ -1,0 +1,74 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clocks.tcl
+set results $::env(RESULTS)
+set from $::env(ECO_FROM)
+set mode $::env(ECO_MODE)
+set_thread_count $::env(THREADS)
+read_db $results/$from.odb
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+lassign [split $signal_layers -] bottom top
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  read_spef $::results/$name.spef
+}
+extract ${from}_$mode
+
+# nets that the router left with a marker against other metal, in the first round only; markers against an
+# obstruction alone stay, since no wire mends them
+set marked {}
+if {$from eq "route"} {
+  set file [open $results/reports/route.drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources] && ![string match *obstruction* $sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        dict set marked $name 1
+      }
+    }
+  }
+  close $file
+}
+
+# a round of repair on the extracted routes, in the mode of the constraints read, where setup, hold or a limit
+# fails or the router left markers: the fillers make way, the global routes follow the changed cells, the marked
+# nets lose their wires, and the router mends what is left open
+set failing [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [sta::max_slew_violation_count] > 0 \
+  || [sta::max_capacitance_violation_count] > 0 || [sta::max_fanout_violation_count] > 0 || [dict size $marked] > 0}]
+if {$failing} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  detailed_placement
+  foreach name [dict keys $marked] {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $results/reports/eco_$mode.drc.rpt
+}
+puts "eco_$mode: [expr {$failing ? {repair round made} : {nothing failed, no repair}}], [dict size $marked] nets with markers"
+
+write_db $results/eco.odb
+write_def $results/eco.def
+
+if {$failing} {
+  extract eco_$mode
+}
+set stage eco_$mode
+set functional [expr {$mode eq "func"}]
+source [file dirname [info script]]/report_corners.tcl

@@ -76,6 +76,78 @@ TOOLS = signoff gatesyn laypnr eqcheck openroad verilator
 tools-check:
 	@for tool in $(TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
+# clock tree, routing and finishing, each from the stage before, at two corners. The macros' one view is read for
+# both, which laypnr reports as a library read twice (STA-1140), and the fast RVT library gives XOR2x2 and XNOR2x2 an
+# extra arc without a condition beside the slow library's conditional ones, which it passes by (STA-1122). The checks
+# that end a run name no corner and take the first, the slow one (STA-1556). The router reads the density rules of
+# the technology LEF's top layers and holds none of them (DRT-9890); the kit has no density fill. Its LEF has no
+# antenna rules either, which the antenna check reports (ANT-9700). CTS_ARGS holds the tree builder's own options.
+CTS_ARGS ?= -max_skew 20
+LAYOUT_STAGE = RESULTS=$(FLOW_BUILD) SDC=$(FLOW_SDC) THREADS=$(THREADS)
+LAYPNR_CORNERS = laypnr --no-guess --allow STA-1140,STA-1122,STA-1556,DRT-9890,ANT-9700 -exit tools/laypnr_stage.tcl
+
+.PHONY: cts global-route congestion route eco finish gds layout
+
+cts: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(LAYOUT_STAGE) CTS_ARGS="$(CTS_ARGS)" STAGE=flow/cts.tcl CHECKS="placement power_grid clocked" \
+	  $(LAYPNR_CORNERS) > $(LOGS)/cts.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/cts.log; exit 1; }
+	@grep -E "^cts:" $(LOGS)/cts.log
+
+# global route with repair; it stops on overflow
+global-route: $(FLOW_BUILD)/global_route.odb
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(LAYOUT_STAGE) STAGE=flow/global_route.tcl CHECKS="placement power_grid clocked" \
+	  $(LAYPNR_CORNERS) > $(LOGS)/global_route.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/global_route.log; exit 1; }
+	@grep -E "^global_route:" $(LOGS)/global_route.log
+
+congestion: $(FLOW_BUILD)/global_route.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/global_route.def IMAGE=$(abspath $(FLOW_BUILD))/congestion.png THREADS=$(THREADS) \
+	  REPORT=$(abspath $(FLOW_BUILD))/reports/congestion.openroad.rpt openroad -no_splash -exit flow/congestion_image.tcl \
+	  > $(LOGS)/congestion.log 2>&1 || { tail -20 $(LOGS)/congestion.log; exit 1; }
+
+# fill and detailed route
+route: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(LAYOUT_STAGE) STAGE=flow/route.tcl CHECKS="placement power_grid routed" \
+	  $(LAYPNR_CORNERS) > $(LOGS)/route.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/route.log; exit 1; }
+	@grep -E "^route:" $(LOGS)/route.log
+
+# repair of the last violations on the routed database, a round in each mode that shares the functional
+# mode's clocks; the serial mode's clocks on the clock muxes take a session of one corner
+ECO_MODES ?= func capture shift
+eco: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+	@rm -f $(LOGS)/eco.log
+	from=route; for mode in $(ECO_MODES); do \
+	  $(LAYOUT_STAGE) SDC=constraints/$$mode.sdc ECO_FROM=$$from ECO_MODE=$$mode STAGE=flow/eco.tcl \
+	    CHECKS="placement power_grid routed" $(LAYPNR_CORNERS) >> $(LOGS)/eco.log 2>&1 \
+	    || { rm -f $@; tail -20 $(LOGS)/eco.log; exit 1; }; \
+	  from=eco; \
+	done
+	@grep -E "^eco_\w+: (\w+ (setup|hold)|repair|nothing)" $(LOGS)/eco.log
+
+# final database, DEF, netlist and parasitics, and the GDS merged from the cells' layouts
+LAYOUT = $(FLOW_BUILD)/layout
+finish: $(LAYOUT)/final.odb
+$(LAYOUT)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+	@mkdir -p $(LAYOUT)
+	$(LAYOUT_STAGE) STAGE=flow/finish.tcl CHECKS="placement power_grid routed" \
+	  $(LAYPNR_CORNERS) > $(LOGS)/finish.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/finish.log; exit 1; }
+	@grep -E "^finish:" $(LOGS)/finish.log
+
+gds: $(LAYOUT)/final.gds
+$(LAYOUT)/final.gds: $(LAYOUT)/final.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(LAYOUT)/final.def --gds $@ > $(LOGS)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -3 $(LOGS)/gds.log
+
+layout: gds congestion
+
 # netlist simulations of the wrapper, the memory test and reset in four states, on SIM_NETLIST (rtl for the sources).
 # With a chain description in SIM_CHAINS the wrapper bench must find its serial lengths, else it measures them.
 SIM_NETLIST ?= $(FLOW_BUILD)/place.v

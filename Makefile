@@ -4,9 +4,9 @@
 SIGNOFF_CONFIG = signoff/vgw_slice.toml
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases cases-check bench mutants lock signoff clean bumps bumps-check
+.PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks clean bumps bumps-check
 
-all: place images
+all: layout images
 
 include tools/tools.mk
 
@@ -45,8 +45,14 @@ bumps-check: build/vgw_slice/floorplan.odb scripts/bumps.py
 # what CI runs on every landing
 ci: tools-check model-test cases-check bench mutants flow-ci bumps-check
 
-signoff:
+# the whole sign-off from a clean checkout to GDS, then the project's own checks on the final netlist
+FINAL = build/vgw_slice/layout/final.v
+signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
+
+own-checks: scan-description
+	$(MAKE) scan-shift netsim SIM_NETLIST=$(FINAL) SIM_CHAINS=build/vgw_slice/scan/chains.json
 
 clean:
 	rm -rf build/vgw_slice

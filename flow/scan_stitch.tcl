@@ -242,11 +242,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # core registers to chains by distance to the chain's boundary cells, the most constrained first;
-# a register on the other clock pays a fixed distance, so the clocks mix in few chains
+# a register on the other clock pays a fixed distance, so the clocks mix in few chains. A clock whose own chains
+# have room for all of its registers keeps them there, and its registers are placed first, because with the
+# fixed distance alone a few of them near another chain's boundary make one more chain cross between the trees.
 set clock_penalty 100.0
+set confined_penalty 1e6
+set supply {}
+set capacity {}
+foreach unit $units {
+  dict incr supply [lindex $unit 3] [llength [lindex $unit 0]]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  dict incr capacity [dict get $segments $chain clock] [dict get $segments $chain room]
+}
+set confined {}
+foreach clock [dict keys $supply] {
+  dict set confined $clock [expr {[dict exists $capacity $clock] && [dict get $supply $clock] <= [dict get $capacity $clock]}]
+}
 set costs {}
 foreach unit $units {
   lassign $unit members x y clock
+  set penalty [expr {[dict get $confined $clock] ? $confined_penalty : $clock_penalty}]
   set row {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set best 1e9
@@ -254,15 +270,15 @@ foreach unit $units {
       set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
       if {$distance < $best} { set best $distance }
     }
-    if {$clock ne [dict get $segments $chain clock]} { set best [expr {$best + $clock_penalty}] }
+    if {$clock ne [dict get $segments $chain clock]} { set best [expr {$best + $penalty}] }
     lappend row [list $chain $best]
   }
   set row [lsort -real -index 1 $row]
-  lappend costs [list [expr {[lindex $row 1 1] - [lindex $row 0 1]}] $unit $row]
+  lappend costs [list [expr {[lindex $row 1 1] - [lindex $row 0 1]}] [expr {![dict get $confined $clock]}] $unit $row]
 }
 set assigned {}
-foreach entry [lsort -real -decreasing -index 0 $costs] {
-  lassign $entry regret unit row
+foreach entry [lsort -integer -index 1 [lsort -real -decreasing -index 0 $costs]] {
+  lassign $entry regret rank unit row
   set size [llength [lindex $unit 0]]
   set choice [lindex $row 0 0]
   foreach candidate $row {
@@ -321,16 +337,57 @@ proc nearest_order {units x y} {
   return $order
 }
 
+# the segment's last register is on the clock that follows it in the serial order, so that a lockup latch never
+# stands between it and the wrapper's multiplexer: there it would hold wpo until the falling edge. Where the core
+# starts and ends on one clock and holds the other, the other's registers go between two runs of the first.
+proc split_index {order others} {
+  set best_index 0
+  set best_distance 1e9
+  set index 0
+  foreach unit [lrange $order 0 end-1] {
+    lassign $unit members x y
+    foreach other $others {
+      set distance [expr {abs($x - [lindex $other 1]) + abs($y - [lindex $other 2])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_index $index
+      }
+    }
+    incr index
+  }
+  return $best_index
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [location [lindex [dict get $segments $chain boundary] end]] x y
   set preferred [dict get $segments $chain clock]
-  set core {}
+  set following ""
+  if {$chain < $chains - 1} {
+    set following [dict get $scan [lindex [dict get $segments [expr {$chain + 1}] boundary] 0]]
+  }
+  set groups {}
   foreach clock [concat [list $preferred] [lsearch -all -inline -not -exact $domains $preferred]] {
     set group [lsearch -all -inline -index 3 -exact [dict get $assigned $chain] $clock]
-    if {[llength $group] == 0} continue
-    set group [nearest_order $group $x $y]
-    foreach unit $group { lappend core {*}[lindex $unit 0] }
-    lassign [lindex $group end] members x y
+    if {[llength $group]} { lappend groups $group }
+  }
+  set runs {}
+  if {[llength $groups] == 2 && [lindex $groups 0 0 3] eq $following && [llength [lindex $groups 0]] > 1} {
+    set first [nearest_order [lindex $groups 0] $x $y]
+    set index [split_index $first [lindex $groups 1]]
+    lappend runs [lrange $first 0 $index]
+    lassign [lindex $first $index] members x y
+    lappend runs [nearest_order [lindex $groups 1] $x $y]
+    lassign [lindex $runs end end] members x y
+    lappend runs [nearest_order [lrange $first [expr {$index + 1}] end] $x $y]
+  } else {
+    foreach group $groups {
+      lappend runs [nearest_order $group $x $y]
+      lassign [lindex $runs end end] members x y
+    }
+  }
+  set core {}
+  foreach run $runs {
+    foreach unit $run { lappend core {*}[lindex $unit 0] }
   }
   dict set segments $chain core $core
 }
@@ -363,6 +420,7 @@ proc first_clock {chain part} {
 }
 
 set latches {}
+set ending {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   foreach part {boundary core} end {u_bnd_end u_core_end} {
     set cells [dict get $segments $chain $part]
@@ -394,6 +452,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[llength [lsearch -all -inline -not -exact $next $clock]]} {
       set net [lockup $previous]
       dict lappend latches $chain [list [$previous getName] $end]
+      lappend ending "gen_chain\[$chain\].$end"
     }
     $input connect $net
     $buffer setDoNotTouch 1
@@ -433,6 +492,9 @@ puts [format "scan chains: %d registers, %d boundary cells, lengths %d to %d (%.
   $total [llength $boundary] $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] $lockups [llength $excluded] $wire_total]
 if {[llength $unread]} {
   puts "scan chains: unread inputs without a boundary cell: $unread"
+}
+if {[llength $ending]} {
+  puts "scan chains: lockup latches in front of segment ends, which hold wpo until the falling edge: $ending"
 }
 if {$longest > 1.02 * $shortest} {
   error "the longest chain is more than the specification's 2% longer than the shortest"

@@ -3,7 +3,7 @@ set results $::env(RESULTS)
 
 # views of the macros for this stage alone, with an insertion delay inside each clock pin that the tree builder
 # balances against the registers, so that the pins are clocked ahead of them; timing checks never count it
-set macro_liberty_dir $results/views
+set macro_liberty_dir $results/cts_views
 file mkdir $macro_liberty_dir
 set delay [format %.3f [expr {$macro_insertion_delay / 1000.0}]]
 set arcs ""

@@ -8,7 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
 LOGS = $(FLOW_BUILD)/logs
-FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+# the hand-off views read the final layout, so their script does not rebuild it
+FLOW_SCRIPTS = $(filter-out flow/views.tcl,$(wildcard flow/*.tcl))
 LAYPNR = laypnr --no-guess -exit tools/laypnr_stage.tcl
 
 .PHONY: synth floorplan place eqcheck early check-floorplan images flow-ci tools-check
@@ -195,3 +196,47 @@ $(SCAN_BUILD)/chains.json: $(FLOW_BUILD)/place.odb scripts/chain_description.tcl
 scan-shift: $(SCAN_BUILD)/chains.json
 	python3 tests/scan/scan_shift.py --netlist $(FLOW_BUILD)/place.v --description $(SCAN_BUILD)/chains.json \
 	  --build $(SCAN_BUILD)/sim --threads $(THREADS)
+
+# hand-off views from the final database: the abstract, a timing model for each corner in a session of its own,
+# each mode's SDC, the netlist and parasitics, the chain description and the pin order. The model leaves out the
+# exceptions with -to, the clock crossings, which only makes it tighter (LPN-0006).
+VIEWS = $(FLOW_BUILD)/views
+VIEW_CORNERS = ss ff tt
+VIEW_FILES = $(VIEWS)/vgw_slice.lef $(VIEW_CORNERS:%=$(VIEWS)/vgw_slice_%.lib) \
+  $(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/*.sdc)) $(VIEWS)/vgw_slice.v $(VIEWS)/vgw_slice.spef \
+  $(VIEWS)/chains.json $(VIEWS)/pin_order.csv
+LAYPNR_VIEWS = RESULTS=$(FLOW_BUILD) THREADS=$(THREADS) laypnr --no-guess --allow LPN-0006 -exit flow/views.tcl
+.PHONY: views
+
+views: $(VIEW_FILES)
+	@du -h $(VIEW_FILES)
+
+$(VIEWS)/vgw_slice.lef: $(LAYOUT)/final.odb flow/views.tcl
+	VIEW=abstract $(LAYPNR_VIEWS) > $(LOGS)/views_abstract.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/views_abstract.log; exit 1; }
+	@grep -E "^abstract:" $(LOGS)/views_abstract.log
+
+$(VIEWS)/vgw_slice_%.lib: $(LAYOUT)/final.odb flow/views.tcl $(FLOW_SDC)
+	VIEW=$* SDC=$(FLOW_SDC) $(LAYPNR_VIEWS) > $(LOGS)/views_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/vgw_slice.v: $(LAYOUT)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(LAYOUT)/final.v $@
+
+$(VIEWS)/vgw_slice.spef: $(LAYOUT)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(LAYOUT)/final.spef $@
+
+$(VIEWS)/chains.json: $(LAYOUT)/final.odb scripts/chain_description.tcl
+	DEF=$(LAYOUT)/final.def OUT=$@ openroad -no_splash -exit scripts/chain_description.tcl > $(LOGS)/views_chains.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_chains.log; exit 1; }
+	@tail -1 $(LOGS)/views_chains.log
+
+$(VIEWS)/pin_order.csv: $(LAYOUT)/final.odb scripts/pin_order.tcl
+	@mkdir -p $(VIEWS)
+	DEF=$(LAYOUT)/final.def OUT=$@ tclsh scripts/pin_order.tcl

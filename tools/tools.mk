@@ -193,8 +193,9 @@ $(SCAN_BUILD)/chains.json: $(FLOW_BUILD)/place.odb scripts/chain_description.tcl
 	DEF=$(FLOW_BUILD)/place.def OUT=$@ openroad -no_splash -exit scripts/chain_description.tcl > $(LOGS)/chain_description.log 2>&1 \
 	  || { tail -20 $(LOGS)/chain_description.log; exit 1; }
 
+SCAN_NETLIST ?= $(FLOW_BUILD)/place.v
 scan-shift: $(SCAN_BUILD)/chains.json
-	python3 tests/scan/scan_shift.py --netlist $(FLOW_BUILD)/place.v --description $(SCAN_BUILD)/chains.json \
+	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --description $(SCAN_BUILD)/chains.json \
 	  --build $(SCAN_BUILD)/sim --threads $(THREADS)
 
 # hand-off views from the final database: the abstract, a timing model for each corner in a session of its own,

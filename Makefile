@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 .PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks clean bumps bumps-check
 
-all: layout images
+all: layout images views
 
 include tools/tools.mk
 
@@ -52,7 +52,7 @@ signoff: all
 	$(MAKE) own-checks
 
 own-checks: scan-description
-	$(MAKE) scan-shift netsim SIM_NETLIST=$(FINAL) SIM_CHAINS=build/vgw_slice/scan/chains.json
+	$(MAKE) scan-shift netsim SCAN_NETLIST=$(FINAL) SIM_NETLIST=$(FINAL) SIM_CHAINS=build/vgw_slice/scan/chains.json
 
 clean:
 	rm -rf build/vgw_slice

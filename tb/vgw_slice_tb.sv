@@ -499,6 +499,9 @@ module vgw_slice_tb;
 
   int reset_cycles = 0;
   bit scoring = 1'b0;
+
+  // nothing is judged before the start-up resets have acted: a netlist starts from any state
+  bit started = 1'b0;
   int quiet_cycles = 0;
 
   function automatic void track_core_reset();
@@ -509,8 +512,8 @@ module vgw_slice_tb;
     end else begin
       reset_cycles = 0;
     end
-    scoring = rst_n && !was_reset && !core_tainted;
-    if (reset_cycles > RESET_SETTLE && !core_tainted) begin
+    scoring = started && rst_n && !was_reset && !core_tainted;
+    if (started && reset_cycles > RESET_SETTLE && !core_tainted) begin
       if (ing_ready) fail("ing_ready high while rst_n is low");
       if (egr_valid) fail("egr_valid high while rst_n is low");
       if (rep_valid) fail("rep_valid high while rst_n is low");
@@ -1039,7 +1042,7 @@ module vgw_slice_tb;
   int apb_accesses = 0;
 
   always @(negedge pclk) begin
-    if (presetn && !apb_tainted && apb_pready && !(apb_psel && apb_penable)) begin
+    if (started && presetn && !apb_tainted && apb_pready && !(apb_psel && apb_penable)) begin
       fail("apb_pready high outside an access phase");
     end
   end
@@ -1625,6 +1628,7 @@ module vgw_slice_tb;
     presetn = 1'b0;
     wrstn = 1'b0;
     repeat (4) @(posedge pclk);
+    started = 1'b1;
     #1.3;
     presetn = 1'b1;
     @(posedge wrck);

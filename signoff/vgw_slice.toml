@@ -108,7 +108,7 @@ reason = "failing macro and address, static once the run is done; captured only 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*"]
+from = ["u_apb.stage"]
 to = ["wpo"]
 modes = ["capture"]
-reason = "the last lockup latch of a chain drives wpo, which the tester does not sample in the capture cycle"
+reason = "chain 14 ends on a pclk staging register, so that chain 15 begins on its own clock; the tester does not sample wpo in the capture cycle"

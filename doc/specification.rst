@@ -445,11 +445,15 @@ goes on through the core flops placed near it. WP_INTEST connects ``wpi[i]`` thr
 ``wpo[i]``, WP_EXTEST uses the boundary segments alone, and
 WS_INTEST_SCAN concatenates all 16 chains. A chain holds its 84 boundary
 cells and about F/16 core flops, F being the number of scan flops in the
-netlist outside the boundary register. The plan's estimate of 15,000 flops
-gives about 1,020 cells a chain. The layout orders each chain by placement
-and balances them so that none is more than 2% longer than the shortest. A
-lockup latch is inserted at every step of a chain from one of ``clk`` and
-``pclk`` to the other.
+netlist outside the boundary register. The synthesized netlist's 23,943
+scan flops give 1,496 or 1,497 cells a chain. The layout orders each chain by
+placement and balances them so that none is more than 2% longer than the
+shortest. A lockup latch is inserted at every step of a chain from one of
+``clk`` and ``pclk`` to the other, and each core segment ends on the clock
+with which the next chain begins, so no latch stands at a segment's end.
+The scan cell has only an inverting output, so a chain of odd length
+inverts; the chain description gives each chain's inversion. The reset
+synchronizers' stages and the wrapper's own registers are not scanned.
 
 The RTL holds the WIR, the instruction decode and the chain multiplexers.
 Each segment end in the RTL is a kept buffer cell with a fixed instance
@@ -847,15 +851,22 @@ handle, and it moves area more than any other choice. Options longer than
 encapsulation templates are limited to 32 bytes by their row whatever the
 value.
 
-.. important::
-
-   The value of ``OPT_BYTES`` is set by the cell count of the first
-   synthesis, against the 50,000 cells on which the outline rests, and is
-   entered here when that synthesis has run.
+``OPT_BYTES`` is 16. The first synthesis was run at every legal value, and
+16 comes nearest the estimate of 50,000 cells, with 73,227 cells against
+78,468 at 64. The parameter moves the count by only 7%; the rest is set by
+the packet buffer, the result queue and the realignment registers. With 16
+bytes inline, Geneve packets with more than four words of options, and
+encapsulation templates longer than four words, take exception 1.
 
 RTL freeze
 ==========
 
-The RTL is not frozen yet. The outline and the figures in section Sizes
-and margins are taken from the synthesized netlist at RTL freeze, and the
-outline then joins the specification's limits.
+The RTL is frozen at commit ``ffc93a2``, the last change to ``rtl/``, after
+the first whole sign-off run found nothing in the RTL to change. The bench,
+equivalence and coverage (99.6% of lines and 99.1% of branches) passed, and
+its misses lay in the bench's start-up checks on gate-level runs and in the
+list of test-mode crossings. From freeze on, CI also runs sign-off's
+coverage check, and any RTL change needs a reason from a report, a review or
+a failing test, recorded in the run records. The outline, a square of
+289.44 um side less its north-east quarter, is taken from the synthesized
+netlist at freeze.

@@ -24,10 +24,11 @@ min_decap, exceptions, rewrite, reset_core, reset_apb, reset_wrapper,
 flood_stall, meter_red and mbist. The testbench compares egress beats,
 descriptors, meter requests, counters and register reads with the results
 of the reference model, and checks the port protocols itself. The RTL
-assertions and the floorplan check script exist as well. The scan shift
-simulation, the wrapper netlist simulation and the four-state simulation do
-not exist yet. The IR drop check and the clock-tree checks come with the
-layout.
+assertions and the floorplan check script exist as well, and so do the
+scan shift simulation, the wrapper netlist simulation, the memory-test
+netlist simulation and the four-state simulation, which run on the final
+netlist. Sign-off's timing, clock, crossing and power checks run on the
+routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +111,11 @@ layout.
      - ``+test=reset_wrapper`` (``wrstn`` with ``wrck`` running and with
        ``wrck`` stopped) and ``+test=mbist`` (a memory test cut short by
        ``wrstn`` with ``wrck`` stopped, and WS_EXTEST and WS_INTEST_SCAN in
-       the RTL). Not yet in place: the wrapper netlist simulation of
-       WS_EXTEST with ``wrck`` free-running through Update and Idle, the scan
-       shift simulation, and the four-state simulation in which the WIR and
-       the clock mux selects are known while ``wrstn`` is low and before the
-       first ``wrck`` edge.
+       the RTL); the wrapper netlist simulation of WS_EXTEST with ``wrck``
+       free-running through Update and Idle, the scan shift simulation, and
+       the four-state simulation in which the WIR and the clock mux selects
+       are known while ``wrstn`` is low and before the first ``wrck`` edge,
+       all on the final netlist.
    * - R7
      - ``presetn`` cleared configuration registers in the ``pclk`` domain that
        the datapath used directly, so a packet in flight could leave with a
@@ -156,8 +157,8 @@ layout.
        by the logic changes only at an edge of its own clock.
      - ``+test=reset_core`` and ``+test=reset_apb`` (one reset at a time
        during traffic, with an access in the first cycle after its release)
-       and the sign-off crossing check. The four-state simulation is not yet
-       in place.
+       the sign-off crossing check, and timing of the synchronous reset nets
+       as ordinary paths.
    * - S2
      - A flood in the encapsulation direction (``ing_dest`` 1023) had no outer
        destination, and its egress form was not defined.

@@ -53,5 +53,32 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 82,691
      - 14,459
 
+   * - scan chains stitched
+     - ``2ca5471``
+     - 16
+     - placement
+     - -21.1
+     - -34.2
+     - -9.3
+     - not routed
+     - not routed
+     - 83,168
+     - 14,471
+   * - first route
+     - ``b98d1a3``
+     - 16
+     - GDS
+     - +58.5 (sign-off: +60.6)
+     - 0.0
+     - +6.7 at FF (sign-off: +6.9 in func; -44.5 in serial)
+     - none
+     - 58
+     - 108,392
+     - not reported
+
+From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
+the layout tool's own, with sign-off's in brackets.
+
 Records: ``opt-bytes-sizing.rst`` (the first synthesis at every OPT_BYTES),
-``first-placement.rst`` (the placed design and the parser's long path).
+``first-placement.rst`` (the placed design and the parser's long path), ``first-route.rst``
+(clock trees, routing and the GDS) and ``signoff-1.rst`` (the first whole sign-off).

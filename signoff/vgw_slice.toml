@@ -112,3 +112,8 @@ from = ["u_apb.stage"]
 to = ["wpo"]
 modes = ["capture"]
 reason = "chain 14 ends on a pclk staging register, so that chain 15 begins on its own clock; the tester does not sample wpo in the capture cycle"
+
+# registers that synthesis joins
+[[retimed]]
+registers = ["u_parser.walk*"]
+reason = "synthesis joins option-walk registers that hold equal values from reset on, which the register-by-register comparison with the RTL cannot pair; the equivalence proof of the placed netlist against the RTL covers them"

@@ -25,11 +25,14 @@ about an hour beside the project's own checks.
     PASS  power        5 of 5 items passed
     FAIL  rtl          5 of 6 items passed
     PASS  ir           2 of 2 items passed
+    PASS  macros       23 of 23 items passed
+    PASS  routing      6 of 6 items passed
     N/A   antenna      the kit has no antenna rules
 
-Static drop at the workload's power is 1.80% on VDD and 1.83% on VSS, against 2.4%. The DRC,
-routing, gate-level, mutant, clock, SDC, constraint, exception and goal checks had not reported
-when this record was written.
+Static drop at the workload's power is 1.80% on VDD and 1.83% on VSS, against 2.4%. Sign-off's
+own router check finds none of the 58 end-of-line markers that the layout's router left at the
+metering pins on the notch. The DRC, gate-level, mutant, clock, SDC, constraint, exception and
+goal checks had not reported when the run was stopped for the landing.
 
 RTL comparison::
 

@@ -8,15 +8,26 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
 LOGS = $(FLOW_BUILD)/logs
-# the hand-off views read the final layout, so their script does not rebuild it
-FLOW_SCRIPTS = $(filter-out flow/views.tcl,$(wildcard flow/*.tcl))
 LAYPNR = laypnr --no-guess -exit tools/laypnr_stage.tcl
+
+# a stage is redone when the content of its inputs changes, not their dates: it depends on a stamp of their
+# checksums and its settings, which is rewritten only when these differ
+STAMPS = $(FLOW_BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*) && echo 'settings: $(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 .PHONY: synth floorplan place eqcheck early check-floorplan images flow-ci tools-check
 
 # synthesis at the slow corner
+INPUTS_synth = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings.tcl
+SETTINGS_synth = OPT_BYTES=$(OPT_BYTES)
+$(STAMPS)/synth.sum: $(INPUTS_synth)
 synth: $(SYNTH_DIR)/vgw_slice.v
-$(SYNTH_DIR)/vgw_slice.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings.tcl
+$(SYNTH_DIR)/vgw_slice.v: $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) OPT_BYTES=$(OPT_BYTES) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) \
 	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
@@ -24,8 +35,11 @@ $(SYNTH_DIR)/vgw_slice.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/settings
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
 
 # floorplan: outline, macros, taps, pins, power grid and scan flops
+INPUTS_floorplan = $(SYNTH_DIR)/vgw_slice.v $(addprefix flow/,floorplan.tcl libraries.tcl settings.tcl scan_replace.tcl \
+  macros.tcl pins.tcl pdn.tcl) tools/laypnr_stage.tcl
+$(STAMPS)/floorplan.sum: $(INPUTS_floorplan)
 floorplan: $(FLOW_BUILD)/floorplan.odb
-$(FLOW_BUILD)/floorplan.odb: $(SYNTH_DIR)/vgw_slice.v $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS)
 	RESULTS=$(FLOW_BUILD) NETLIST=$(SYNTH_DIR)/vgw_slice.v THREADS=$(THREADS) STAGE=flow/floorplan.tcl CHECKS=power_grid \
 	  $(LAYPNR) > $(LOGS)/floorplan.log 2>&1 \
@@ -34,8 +48,11 @@ $(FLOW_BUILD)/floorplan.odb: $(SYNTH_DIR)/vgw_slice.v $(FLOW_SCRIPTS)
 
 # global and detailed placement with the timing report; --no-guess stops at a constraint that matches nothing,
 # and the run fails on an illegal placement or an unconnected supply
+INPUTS_place = $(FLOW_BUILD)/floorplan.odb $(addprefix flow/,place.tcl libraries.tcl settings.tcl scan_stitch.tcl \
+  report_timing.tcl) $(FLOW_SDC) tools/laypnr_stage.tcl
+$(STAMPS)/place.sum: $(INPUTS_place)
 place: $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(FLOW_BUILD)/place.odb: $(STAMPS)/place.sum
 	RESULTS=$(FLOW_BUILD) SDC=$(FLOW_SDC) THREADS=$(THREADS) STAGE=flow/place.tcl CHECKS="placement power_grid" \
 	  $(LAYPNR) > $(LOGS)/place.log 2>&1 \
 	  || { tail -20 $(LOGS)/place.log; exit 1; }
@@ -86,19 +103,25 @@ tools-check:
 CTS_ARGS ?= -max_skew 20
 LAYOUT_STAGE = RESULTS=$(FLOW_BUILD) SDC=$(FLOW_SDC) THREADS=$(THREADS)
 LAYPNR_CORNERS = laypnr --no-guess --allow STA-1140,STA-1122,STA-1556,DRT-9890,ANT-9700 -exit tools/laypnr_stage.tcl
+CORNER_INPUTS = $(addprefix flow/,settings.tcl corners.tcl clocks.tcl report_corners.tcl) tools/laypnr_stage.tcl
 
 .PHONY: cts global-route congestion route eco finish gds layout
 
+INPUTS_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl $(CORNER_INPUTS) $(FLOW_SDC)
+SETTINGS_cts = $(CTS_ARGS)
+$(STAMPS)/cts.sum: $(INPUTS_cts)
 cts: $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum
 	$(LAYOUT_STAGE) CTS_ARGS="$(CTS_ARGS)" STAGE=flow/cts.tcl CHECKS="placement power_grid clocked" \
 	  $(LAYPNR_CORNERS) > $(LOGS)/cts.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/cts.log; exit 1; }
 	@grep -E "^cts:" $(LOGS)/cts.log
 
 # global route with repair; it stops on overflow
+INPUTS_global_route = $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(CORNER_INPUTS) $(FLOW_SDC)
+$(STAMPS)/global_route.sum: $(INPUTS_global_route)
 global-route: $(FLOW_BUILD)/global_route.odb
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(FLOW_BUILD)/global_route.odb: $(STAMPS)/global_route.sum
 	$(LAYOUT_STAGE) STAGE=flow/global_route.tcl CHECKS="placement power_grid clocked" \
 	  $(LAYPNR_CORNERS) > $(LOGS)/global_route.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/global_route.log; exit 1; }
@@ -110,22 +133,29 @@ congestion: $(FLOW_BUILD)/global_route.odb
 	  > $(LOGS)/congestion.log 2>&1 || { tail -20 $(LOGS)/congestion.log; exit 1; }
 
 # fill and detailed route
+INPUTS_route = $(FLOW_BUILD)/global_route.odb flow/route.tcl $(CORNER_INPUTS) $(FLOW_SDC)
+$(STAMPS)/route.sum: $(INPUTS_route)
 route: $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/global_route.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum
 	$(LAYOUT_STAGE) STAGE=flow/route.tcl CHECKS="placement power_grid routed" \
 	  $(LAYPNR_CORNERS) > $(LOGS)/route.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -E "^route:" $(LOGS)/route.log
 
-# repair of the last violations on the routed database, a round in each mode that shares the functional
-# mode's clocks; the serial mode's clocks on the clock muxes take a session of one corner
-ECO_MODES ?= func capture shift
+# repair of the last violations on the routed database, a round in each mode. The serial mode's clocks on the
+# clock muxes take a session of the fast corner alone, where only hold can fail, and a last functional round
+# checks what the test modes' repairs did to it
+ECO_ROUNDS ?= func capture shift mbist serial:fast func
+INPUTS_eco = $(FLOW_BUILD)/route.odb flow/eco.tcl $(CORNER_INPUTS) $(wildcard constraints/*.sdc)
+SETTINGS_eco = $(ECO_ROUNDS)
+$(STAMPS)/eco.sum: $(INPUTS_eco)
 eco: $(FLOW_BUILD)/eco.odb
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sum
 	@rm -f $(LOGS)/eco.log
-	from=route; for mode in $(ECO_MODES); do \
-	  $(LAYOUT_STAGE) SDC=constraints/$$mode.sdc ECO_FROM=$$from ECO_MODE=$$mode STAGE=flow/eco.tcl \
-	    CHECKS="placement power_grid routed" $(LAYPNR_CORNERS) >> $(LOGS)/eco.log 2>&1 \
+	from=route; for round in $(ECO_ROUNDS); do \
+	  mode=$${round%%:*}; corners=$$(echo $$round | sed -n 's/^[^:]*://p'); \
+	  $(LAYOUT_STAGE) SDC=constraints/$$mode.sdc ECO_FROM=$$from ECO_MODE=$$mode FLOW_CORNERS="$$corners" \
+	    STAGE=flow/eco.tcl CHECKS="placement power_grid routed" $(LAYPNR_CORNERS) >> $(LOGS)/eco.log 2>&1 \
 	    || { rm -f $@; tail -20 $(LOGS)/eco.log; exit 1; }; \
 	  from=eco; \
 	done
@@ -133,8 +163,10 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS) $(wildcard constr
 
 # final database, DEF, netlist and parasitics, and the GDS merged from the cells' layouts
 LAYOUT = $(FLOW_BUILD)/layout
+INPUTS_finish = $(FLOW_BUILD)/eco.odb flow/finish.tcl $(CORNER_INPUTS) $(FLOW_SDC)
+$(STAMPS)/finish.sum: $(INPUTS_finish)
 finish: $(LAYOUT)/final.odb
-$(LAYOUT)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(LAYOUT)/final.odb: $(STAMPS)/finish.sum
 	@mkdir -p $(LAYOUT)
 	$(LAYOUT_STAGE) STAGE=flow/finish.tcl CHECKS="placement power_grid routed" \
 	  $(LAYPNR_CORNERS) > $(LOGS)/finish.log 2>&1 \
@@ -142,7 +174,9 @@ $(LAYOUT)/final.odb: $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS) $(FLOW_SDC)
 	@grep -E "^finish:" $(LOGS)/finish.log
 
 gds: $(LAYOUT)/final.gds
-$(LAYOUT)/final.gds: $(LAYOUT)/final.odb flow/merge_gds.py
+INPUTS_gds = $(LAYOUT)/final.odb flow/merge_gds.py
+$(STAMPS)/gds.sum: $(INPUTS_gds)
+$(LAYOUT)/final.gds: $(STAMPS)/gds.sum
 	$(PYTHON) flow/merge_gds.py --def $(LAYOUT)/final.def --gds $@ > $(LOGS)/gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -3 $(LOGS)/gds.log

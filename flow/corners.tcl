@@ -2,6 +2,10 @@ source [file dirname [info script]]/settings.tcl
 
 # slow corner for setup, fast corner for hold; the macros have one typical view, which serves both, and
 # of two releases of a library the older one is taken, as at the slow corner
+# a session of one corner where a mode's generated clocks would mix the corners' latencies
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  set corners [dict filter $corners script {corner process} {expr {$corner in $::env(FLOW_CORNERS)}}]
+}
 define_corners {*}[dict keys $corners]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -41,8 +41,12 @@ if {![info exists functional] || $functional} {
   }
 }
 
-# registers on port paths within 5% of the period or 30 ps of their clock's mean
+# registers on port paths within 5% of the period or 30 ps of their clock's mean, in the functional mode
 set block [ord::get_db_block]
+if {[info exists functional] && !$functional} {
+  close $report
+  return
+}
 set means {}
 foreach {clock patterns} {clk {ing_* egr_* rep_* mtr_*} pclk {apb_*} wrck {wsi wso selectwir capturewr updatewr}} {
   set registers [clock_registers $clock]

@@ -1,9 +1,13 @@
 include = ["signoff/vgw_slice.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
-# a trial layout elsewhere: -D build=FOLDER
+# a trial layout elsewhere: -D build=FOLDER. Power is taken over the full-rate window of the workload; the
+# memory test's power is the same check with -D workload=test=mbist and its own window.
 [vars]
 build = "build/vgw_slice"
+workload = "test=workload"
+power_from = "window_start_ns"
+power_to = "window_end_ns"
 
 [files]
 synth = "$build/synth/vgw_slice.v"
@@ -52,7 +56,9 @@ name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 [power]
-workload = "test=workload"
+workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # scan as the layout adds it
 [[inserted]]

@@ -1006,6 +1006,22 @@ module vgw_slice_tb;
   logic [2:0] instruction = 3'b000;
   int mbist_start = 0;
 
+  // window of the first memory test for the power figure: every macro is accessed each cycle from a few cycles
+  // after the update until the march ends at 10 x 2048 cycles
+  localparam int MBIST_WINDOW_FIRST = 16;
+  localparam int MBIST_WINDOW_LAST = 20000;
+  bit mbist_window_shown = 1'b0;
+
+  always @(negedge clk) begin
+    if (instruction == 3'b101 && !mbist_window_shown && cycle - mbist_start == MBIST_WINDOW_FIRST) begin
+      $display("FIGURE mbist_window_start_ns %0.1f", $realtime);
+    end
+    if (instruction == 3'b101 && !mbist_window_shown && cycle - mbist_start == MBIST_WINDOW_LAST) begin
+      $display("FIGURE mbist_window_end_ns %0.1f", $realtime);
+      mbist_window_shown = 1'b1;
+    end
+  end
+
   bit chain_test = 1'b0;
 
   // the bench's instruction follows the update edge by 2 ns, so that edge is not checked

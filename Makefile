@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG = signoff/vgw_slice.toml
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks clean bumps bumps-check
+.PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks mbist-power clean bumps bumps-check
 
 all: layout images views
 
@@ -53,6 +53,12 @@ signoff: all
 
 own-checks: scan-description
 	$(MAKE) scan-shift netsim SCAN_NETLIST=$(FINAL) SIM_NETLIST=$(FINAL) SIM_CHAINS=build/vgw_slice/scan/chains.json
+	$(MAKE) mbist-power
+
+# the memory test's power and IR drop, by sign-off's own checks over the window in which every macro is accessed
+mbist-power:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=mbist -D power_from=mbist_window_start_ns \
+	  -D power_to=mbist_window_end_ns -j $(SIGNOFF_CORES) --out build/signoff/mbist_power
 
 clean:
 	rm -rf build/vgw_slice

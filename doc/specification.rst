@@ -803,10 +803,13 @@ the workload accesses it at most once in two cycles.
 
 The memory test accesses each macro at most once per cycle, and macros
 smaller than 2048 rows only in part of the run, while its logic toggles
-far less than the datapath under traffic. The workload figure therefore
-covers it, and a script of the project computes the memory-test power from
-its own activity to confirm this. The slice is one level, so the whole
-2.4% is its own.
+far less than the datapath under traffic. All nine macros are read and
+written together only over the first 64 addresses of each element, so the
+memory test's power is taken over the first 110 cycles of the second
+element (read 0, write 1), which the testbench marks with
+``FIGURE mbist_window_start_ns`` and ``FIGURE mbist_window_end_ns``. The
+same power and IR drop checks then run on that window and are held to the
+same 2.4%. The slice is one level, so the whole 2.4% is its own.
 
 Verification
 ============

@@ -1006,10 +1006,11 @@ module vgw_slice_tb;
   logic [2:0] instruction = 3'b000;
   int mbist_start = 0;
 
-  // window of the first memory test for the power figure: every macro is accessed each cycle from a few cycles
-  // after the update until the march ends at 10 x 2048 cycles
-  localparam int MBIST_WINDOW_FIRST = 16;
-  localparam int MBIST_WINDOW_LAST = 20000;
+  // window of the first memory test for the power figure: the second march element reads and writes addresses 0
+  // to 63 of all nine macros in its first 128 cycles, which begin 2048 cycles and a start-up of under 10 cycles
+  // after the update; macros of fewer rows are idle over the rest of each element
+  localparam int MBIST_WINDOW_FIRST = 2060;
+  localparam int MBIST_WINDOW_LAST = 2170;
   bit mbist_window_shown = 1'b0;
 
   always @(negedge clk) begin

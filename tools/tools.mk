@@ -107,7 +107,7 @@ CORNER_INPUTS = $(addprefix flow/,settings.tcl corners.tcl clocks.tcl report_cor
 
 .PHONY: cts global-route congestion route eco finish gds layout
 
-INPUTS_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl $(CORNER_INPUTS) $(FLOW_SDC)
+INPUTS_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/scan_reorder.tcl $(CORNER_INPUTS) $(FLOW_SDC)
 SETTINGS_cts = $(CTS_ARGS)
 $(STAMPS)/cts.sum: $(INPUTS_cts)
 cts: $(FLOW_BUILD)/cts.odb
@@ -142,10 +142,11 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum
 	  || { rm -f $@; tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -E "^route:" $(LOGS)/route.log
 
-# repair of the last violations on the routed database, a round in each mode. The serial mode's clocks on the
+# repair of the last violations on the routed database, a round in each mode. The rules round reads no SDC, so
+# that nets held constant in every mode get their slew and load repaired too. The serial mode's clocks on the
 # clock muxes take a session of the fast corner alone, where only hold can fail, and a last functional round
 # checks what the test modes' repairs did to it
-ECO_ROUNDS ?= func capture shift mbist serial:fast func
+ECO_ROUNDS ?= rules func capture shift mbist serial:fast func rules
 INPUTS_eco = $(FLOW_BUILD)/route.odb flow/eco.tcl $(CORNER_INPUTS) $(wildcard constraints/*.sdc)
 SETTINGS_eco = $(ECO_ROUNDS)
 $(STAMPS)/eco.sum: $(INPUTS_eco)
@@ -228,8 +229,9 @@ $(SCAN_BUILD)/chains.json: $(FLOW_BUILD)/place.odb scripts/chain_description.tcl
 	  || { tail -20 $(LOGS)/chain_description.log; exit 1; }
 
 SCAN_NETLIST ?= $(FLOW_BUILD)/place.v
-scan-shift: $(SCAN_BUILD)/chains.json
-	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --description $(SCAN_BUILD)/chains.json \
+SCAN_DESCRIPTION ?= $(SCAN_BUILD)/chains.json
+scan-shift: $(SCAN_DESCRIPTION)
+	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --description $(SCAN_DESCRIPTION) \
 	  --build $(SCAN_BUILD)/sim --threads $(THREADS)
 
 # hand-off views from the final database: the abstract, a timing model for each corner in a session of its own,

@@ -51,8 +51,10 @@ signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks
 
-own-checks: scan-description
-	$(MAKE) scan-shift netsim SCAN_NETLIST=$(FINAL) SIM_NETLIST=$(FINAL) SIM_CHAINS=build/vgw_slice/scan/chains.json
+# the chains are reordered after the clock tree, so the checks read the final layout's description
+own-checks: $(VIEWS)/chains.json
+	$(MAKE) scan-shift netsim SCAN_NETLIST=$(FINAL) SCAN_DESCRIPTION=$(VIEWS)/chains.json SIM_NETLIST=$(FINAL) \
+	  SIM_CHAINS=$(VIEWS)/chains.json
 	$(MAKE) mbist-power
 
 # the memory test's power and IR drop, by sign-off's own checks over the window in which every macro is accessed

@@ -459,7 +459,10 @@ The RTL holds the WIR, the instruction decode and the chain multiplexers.
 Each segment end in the RTL is a kept buffer cell with a fixed instance
 name, and the layout replaces the flops with scan flops, finds the segment
 ends by name and stitches the flops between them after a first global
-placement.
+placement. Once the clock tree is built, the flops of each core segment
+are reordered so that neighbours in the chain hang on one leaf of the
+tree wherever possible, which keeps the shift path's hold without a delay
+cell. Membership, lengths and lockup latches stay as stitched.
 
 Memory BIST
 -----------

@@ -104,6 +104,9 @@ puts [format "apb tree: %d delay buffers, %.1f ps from the core tree's mean at t
 detailed_placement
 estimate_parasitics -placement
 
+# scan chains by leaf net before hold repair
+source [file dirname [info script]]/scan_reorder.tcl
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -8,8 +8,13 @@ read_db $results/$from.odb
 set_dont_use $dont_use
 unset_dont_use $hold_cells
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+
+# the rules round reads no constraints: the timer gives a net that a mode holds constant, such as a scan
+# enable, no real slew, yet the net switches in another mode and its slew counts in every one
+if {$mode ne "rules"} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -70,5 +75,10 @@ if {$failing} {
   extract eco_$mode
 }
 set stage eco_$mode
+if {$mode eq "rules"} {
+  puts [format "eco_rules: limits: %d slew, %d capacitance, %d fanout violations" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  return
+}
 set functional [expr {$mode eq "func"}]
 source [file dirname [info script]]/report_corners.tcl

@@ -1203,6 +1203,11 @@ def run_mbist():
         case.packet(pkt)
     case.drain()
 
+    # template lengths have no reset, so the last template row gets one before the test, to be read after it
+    last_template = TABLE_DEPTHS[TABLE_TMPL] - 1
+    case.table_write(TABLE_TMPL, last_template, 0, 5)
+    case.tables.write(TABLE_TMPL, last_template, 0, 5)
+
     # one whole run
     case.step("wir", WS_MBIST, WS_BYPASS)
     case.step("blocked", 300)

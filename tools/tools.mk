@@ -231,8 +231,11 @@ $(SCAN_BUILD)/chains.json: $(FLOW_BUILD)/place.odb scripts/chain_description.tcl
 SCAN_NETLIST ?= $(FLOW_BUILD)/place.v
 SCAN_DESCRIPTION ?= $(SCAN_BUILD)/chains.json
 scan-shift: $(SCAN_DESCRIPTION)
-	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --description $(SCAN_DESCRIPTION) \
-	  --build $(SCAN_BUILD)/sim --threads $(THREADS)
+	@python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --description $(SCAN_DESCRIPTION) --build $(SCAN_BUILD)/sim
+	@$(POPPY_SIM) -f $(SCAN_BUILD)/sim/sources.f --top scan_shift_tb > $(SCAN_BUILD)/sim/scan_shift.log 2>&1; status=$$?; \
+	  grep -v "^poppy: " $(SCAN_BUILD)/sim/scan_shift.log; \
+	  [ $$status -eq 0 ] && grep -q "^scan shift PASS$$" $(SCAN_BUILD)/sim/scan_shift.log \
+	  || { echo "scan shift FAIL, log in $(SCAN_BUILD)/sim/scan_shift.log"; exit 1; }
 
 # hand-off views from the final database: the abstract, a timing model for each corner in a session of its own,
 # each mode's SDC, the netlist and parasitics, the chain description and the pin order. The model leaves out the

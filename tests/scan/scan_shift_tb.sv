@@ -74,11 +74,15 @@ module scan_shift_tb;
 
   vgw_slice dut (.*);
 
+  // outputs of the chain cells in scan order, read by instance name
+  `include "order.svh"
+
   // expected lengths and inversions from the chain description
   logic [31:0] expected [0:4 * CHAINS + 3];
   int failures = 0;
   bit shifted_in [CHAINS][DEPTH];
   bit shifted_out [CHAINS][DEPTH];
+  int shifts;
 
   task automatic wrck_cycle();
     #10 wrck = 1;
@@ -114,6 +118,7 @@ module scan_shift_tb;
       #10 clk = 0;
       pclk = 0;
     end
+    shifts = cycles;
   endtask
 
   task automatic shift_serial(input int cycles);
@@ -149,12 +154,41 @@ module scan_shift_tb;
       end
     end
     if (found_length == length && found_inverted == inverted) begin
-      $display("scan %-14s chain %2d  length %5d  inverted %0d  ok", instruction, chain, found_length, found_inverted);
+      $display("scan %s  chain %2d  length %5d  inverted %0d  ok", instruction, chain, found_length, found_inverted);
     end else begin
-      $display("scan %-14s chain %2d  length %5d  inverted %0d  expected %5d inverted %0d  FAIL", instruction, chain,
+      $display("scan %s  chain %2d  length %5d  inverted %0d  expected %5d inverted %0d  FAIL", instruction, chain,
                found_length, found_inverted, length, inverted);
       failures++;
     end
+  endtask
+
+  // every cell against the bit that the last shift left at its position
+  task automatic order_test(string file);
+    int list = $fopen(file, "r");
+    int chain;
+    int position;
+    int inverted;
+    string name;
+    int mismatches = 0;
+    if (list == 0) begin
+      $fatal(1, "cannot open %s", file);
+    end
+
+    // wait for the lockup latches, which open on the falling edge that ends the shift
+    #10;
+    for (int index = 0; index < CELLS; index++) begin
+      if ($fscanf(list, "%d %d %d %s", chain, position, inverted, name) != 4) begin
+        $fatal(1, "%s ends at cell %0d of %0d", file, index, CELLS);
+      end
+      if (stored[index] !== (shifted_in[chain][shifts - 1 - position] ^ 1'(inverted))) begin
+        $display("scan order chain %2d  position %4d  %s  read %b expected %b  FAIL", chain, position, name,
+                 stored[index], shifted_in[chain][shifts - 1 - position] ^ 1'(inverted));
+        mismatches++;
+      end
+    end
+    $fclose(list);
+    $display("scan order  %0d cells  %0d mismatches", CELLS, mismatches);
+    failures += mismatches;
   endtask
 
   task automatic parallel_test(string instruction, logic [2:0] code, int offset);
@@ -180,8 +214,9 @@ module scan_shift_tb;
 
   initial begin
     string file;
-    if (!$value$plusargs("expected=%s", file)) begin
-      $fatal(1, "no +expected file");
+    string order;
+    if (!$value$plusargs("expected=%s", file) || !$value$plusargs("order=%s", order)) begin
+      $fatal(1, "no +expected or +order file");
     end
     $readmemh(file, expected);
 
@@ -190,6 +225,7 @@ module scan_shift_tb;
     wrstn = 1;
     wrck_cycle();
     parallel_test("WP_INTEST", WP_INTEST, 2 * CHAINS);
+    order_test(order);
     parallel_test("WP_EXTEST", WP_EXTEST, 0);
     serial_test("WS_EXTEST", WS_EXTEST, 4 * CHAINS);
     serial_test("WS_INTEST_SCAN", WS_INTEST_SCAN, 4 * CHAINS + 2);

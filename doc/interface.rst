@@ -1282,8 +1282,11 @@ The wrapper instruction register (WIR) holds three bits.
      - Decoded as WS_BYPASS.
 
 In WS_EXTEST and WS_INTEST_SCAN every functional output, ``ing_ready``
-included, shows its boundary cell. WS_MBIST, WP_INTEST and WP_EXTEST hold
-``ing_ready`` low. Packets must be drained before a test instruction is
+included, shows its boundary cell. WS_MBIST holds ``ing_ready`` low.
+WP_INTEST and WP_EXTEST hold it low once three ``clk`` edges in a row have
+had ``wpc_shift`` low, and for as long as ``wpc_shift`` stays low. While
+``wpc_shift`` is high, ``ing_ready`` shows its scan cell as the chains
+shift. Packets must be drained before a test instruction is
 loaded. After WS_EXTEST, WS_INTEST_SCAN, WP_INTEST or WP_EXTEST the state
 of every flop is undefined and a ``rst_n`` and ``presetn`` are needed.
 After WS_MBIST the tables must be written again.

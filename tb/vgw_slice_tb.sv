@@ -1024,6 +1024,7 @@ module vgw_slice_tb;
   end
 
   bit chain_test = 1'b0;
+  bit parallel_loading = 1'b0;
 
   // the bench's instruction follows the update edge by 2 ns, so that edge is not checked
   function automatic void watch_test_port();
@@ -1035,7 +1036,11 @@ module vgw_slice_tb;
                      instruction));
     end
     wpi = 16'($urandom);
-    if (!parallel) wpc_shift = 1'($urandom);
+    if (parallel_loading) begin
+      wpc_shift = 1'b0;
+    end else if (!parallel) begin
+      wpc_shift = 1'($urandom);
+    end
   endfunction
 
   always @(negedge clk) begin
@@ -1270,8 +1275,12 @@ module vgw_slice_tb;
       old[i] = out;
     end
     if (update) begin
+      // scan enable is low when a parallel instruction takes effect and rises only in the wp and chains
+      // steps, because ing_ready is a scan cell in the layout and would otherwise shift under the blocked check
+      parallel_loading = (code == 3'b011 || code == 3'b100);
       wrapper_cycle(1'b1, 1'b0, 1'b0, 1'b1, 1'b0, out);
       instruction = code;
+      parallel_loading = 1'b0;
       if (code == 3'b101) mbist_start = cycle;
       if (code >= 3'b001 && code <= 3'b100) begin
         core_tainted = 1'b1;

@@ -87,7 +87,7 @@
       "+test=reset_wrapper",
       "+test=flood_stall",
       "+test=meter_red",
-      "+test=mbist"
+      "+test=mbist +stuck_macro=u_vni1 +stuck_addr=1365 +stuck_bit=17 +stuck_value=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1398,9 +1398,32 @@ module vgw_slice_tb;
     $display("scan chains of instruction %03b: %0d to %0d cells", instruction, shortest, longest);
   endtask
 
+  // a stuck bit that the macro models take from the command line (+stuck_macro, +stuck_addr) must be the
+  // first failure of a finished run, so it replaces the case's expectation of a clean run
+  localparam string MACRO_NAMES [9] = '{"u_vni0", "u_vni1", "u_ep0", "u_ep1", "u_attr", "u_bmap", "u_nh0", "u_nh1",
+                                        "u_tmpl"};
+
+  function automatic int stuck_macro();
+    string name;
+    if (!$value$plusargs("stuck_macro=%s", name) || name.len() == 0) return -1;
+    foreach (MACRO_NAMES[i]) begin
+      if (MACRO_NAMES[i] == name) return i;
+    end
+    fail($sformatf("+stuck_macro=%s names no macro", name));
+    return -1;
+  endfunction
+
   task automatic read_mbist(logic [16:0] expected, logic [16:0] mask, int line);
     logic [16:0] result;
     bit out;
+    int macro;
+    int unsigned address;
+    macro = stuck_macro();
+    if (macro >= 0 && expected[0] && mask[0]) begin
+      if (!$value$plusargs("stuck_addr=%d", address)) address = 0;
+      expected = {11'(address), 4'(macro), 2'b11};
+      mask = '1;
+    end
     wrapper_align();
     wrapper_cycle(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, out);
     for (int i = 0; i < MBIST_BITS; i++) begin

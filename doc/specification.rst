@@ -846,6 +846,34 @@ replication ready in every cycle.
 The goals are at least 64 bytes per cycle, at most 2 cycles per packet and
 at most 16 cycles of latency.
 
+The memory-test run injects one stuck bit through the macro models (bit 17
+of ``u_vni1`` address 1365 held at 0), and the bench expects the finished
+test to report that macro and address.
+
+Three mutants of sign-off's draw survive, and no test at the ports can tell
+them from the design within this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no port test sees it
+   * - ``u_mbist.drain[2]`` stuck at 1
+     - ``done`` rises four cycles earlier after the last read. A failure
+       could arrive after it only from the last three reads of the last
+       element, but any stuck bit fails an earlier read element first, and
+       the specification bounds the tail only from above.
+   * - ``u_lookup.valid6`` stuck at 1 in the logic of ``mtr_req_len``
+     - ``mtr_req_len`` then loads in every cycle, but it holds the same
+       value in every cycle in which ``mtr_req_valid`` is high, and the
+       field is defined only with the valid.
+   * - ``u_table_access`` strobe capture condition inverted
+     - The strobe is then captured one ``clk`` edge earlier. It can differ
+       only if ``access_strobe`` changes between two ``clk`` edges less
+       than two ``pclk`` periods after the request fell, which needs a
+       ``clk`` period longer than the ``pclk`` period, and no mode has one.
+
 Sizing parameter
 ================
 

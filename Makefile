@@ -57,9 +57,10 @@ own-checks: $(VIEWS)/chains.json
 	  SIM_CHAINS=$(VIEWS)/chains.json
 	$(MAKE) mbist-power
 
-# the memory test's power and IR drop, by sign-off's own checks over the window in which every macro is accessed
+# the memory test's power and IR drop, by sign-off's own checks over the window in which every macro is accessed;
+# the run is given by its plusargs, without the fault that the bench's memory-test run injects
 mbist-power:
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=mbist -D power_from=mbist_window_start_ns \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=+test=mbist -D power_from=mbist_window_start_ns \
 	  -D power_to=mbist_window_end_ns -j $(SIGNOFF_CORES) --out build/signoff/mbist_power
 
 clean:

@@ -75,10 +75,36 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 108,392
      - not reported
+   * - ports buffered, hold in every mode
+     - ``ff438a3``
+     - 16
+     - GDS
+     - +44.0 (sign-off: +44.7)
+     - 0.0
+     - +6.2 at FF (sign-off: +5.6, every mode)
+     - none
+     - 58
+     - 101,583
+     - 15,934
+   * - chains reordered by clock leaf
+     - ``f2ef7f5``
+     - 16
+     - GDS
+     - +95.3 (sign-off: +100.4)
+     - 0.0
+     - +6.1 at FF (sign-off: +6.1, every mode)
+     - none
+     - 58
+     - 90,070
+     - 15,089
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
 
 Records: ``opt-bytes-sizing.rst`` (the first synthesis at every OPT_BYTES),
 ``first-placement.rst`` (the placed design and the parser's long path), ``first-route.rst``
-(clock trees, routing and the GDS) and ``signoff-1.rst`` (the first whole sign-off).
+(clock trees, routing and the GDS), ``signoff-1.rst`` (the first whole sign-off),
+``signoff-2.rst`` (the second, the first in which every check reported), ``scan-reorder.rst``
+(the chains reordered by clock leaf) and ``signoff-3.rst`` (the whole sign-off of the
+reordered layout). From ``ff438a3`` on, cells are counted as sign-off counts placed cells,
+without fillers.

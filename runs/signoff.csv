@@ -2,20 +2,20 @@ name,figure,value
 vgw_slice,bench_bytes_per_cycle,64
 vgw_slice,bench_cycles_per_packet,2
 vgw_slice,bench_latency_cycles,15
-vgw_slice,bench_mbist_window_end_ns,11165.1
-vgw_slice,bench_mbist_window_start_ns,11061.4
+vgw_slice,bench_mbist_window_end_ns,11525.3
+vgw_slice,bench_mbist_window_start_ns,11421.6
 vgw_slice,bench_window_end_ns,10211.7
 vgw_slice,bench_window_start_ns,9003.8
-vgw_slice,cell_area_um2,15934.3
+vgw_slice,cell_area_um2,15088.8
 vgw_slice,core_area_um2,82529.8
 vgw_slice,die_area_um2,83775.5
 vgw_slice,excepted_endpoints,2684
 vgw_slice,exceptions,57
-vgw_slice,hold_slack_ns,0.005607
+vgw_slice,hold_slack_ns,0.006134
 vgw_slice,max_delays_ns,0.943
 vgw_slice,period_ns,0.943
-vgw_slice,power_mw,100.144
-vgw_slice,setup_slack_ns,0.044737
+vgw_slice,power_mw,99.7587
+vgw_slice,setup_slack_ns,0.100376
 vgw_slice,synth_cells,75140
 vgw_slice,timed_endpoints,273408
-vgw_slice,wire_length_um,970126
+vgw_slice,wire_length_um,970711

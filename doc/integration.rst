@@ -132,7 +132,9 @@ parallel port each have 40% of the scan clock period outside the slice.
 
 The chain description delivered with the layout gives, for each
 instruction, the chain lengths, the order of the cells in each chain, the
-lockup latches and the sequence that loads the instruction.
+lockup latches and the sequence that loads the instruction. The cells are
+reordered after the clock tree is built, so only the description written
+from the routed layout gives their order.
 
 Metering block
 ==============
@@ -219,7 +221,9 @@ Views
    * - pin order
      - edge, layer and position of each pin
 
-The Makefile builds every view from the routed database.
+The Makefile builds every view from the routed database. Every signal
+pin but the three clocks meets a single buffer (BUFx4f) inside the slice,
+so the pin capacitance and drive in the timing models are that buffer's.
 
 Power
 =====

@@ -105,12 +105,22 @@ module scan_shift_tb;
     wrck_cycle();
   endtask
 
+  // bits of a cell's code, its chain above its position
+  function automatic int code_bits(int cycles);
+    return $clog2(cycles) + $clog2(CHAINS);
+  endfunction
+
   // one shift on the scan clock (clk and pclk) or on wrck; outputs are read before each rising edge
-  task automatic shift_parallel(input int cycles);
+  task automatic shift_parallel(input int cycles, input int pattern = -1);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         shifted_out[chain][cycle] = wpo[chain];
-        shifted_in[chain][cycle] = 1'($urandom);
+        if (pattern < 0) begin
+          shifted_in[chain][cycle] = 1'($urandom);
+        end else begin
+          shifted_in[chain][cycle] = (pattern == code_bits(cycles)) ? 1'b1
+                                     : 1'(((chain << $clog2(cycles)) | (cycles - 1 - cycle)) >> pattern);
+        end
         wpi[chain] = shifted_in[chain][cycle];
       end
       #10 clk = 1;
@@ -163,7 +173,7 @@ module scan_shift_tb;
   endtask
 
   // every cell against the bit that the last shift left at its position
-  task automatic order_test(string file);
+  task automatic order_test(string file, string pattern);
     int list = $fopen(file, "r");
     int chain;
     int position;
@@ -181,27 +191,43 @@ module scan_shift_tb;
         $fatal(1, "%s ends at cell %0d of %0d", file, index, CELLS);
       end
       if (stored[index] !== (shifted_in[chain][shifts - 1 - position] ^ 1'(inverted))) begin
-        $display("scan order chain %2d  position %4d  %s  read %b expected %b  FAIL", chain, position, name,
-                 stored[index], shifted_in[chain][shifts - 1 - position] ^ 1'(inverted));
+        $display("scan order %s  chain %2d  position %4d  %s  read %b expected %b  FAIL", pattern, chain, position,
+                 name, stored[index], shifted_in[chain][shifts - 1 - position] ^ 1'(inverted));
         mismatches++;
       end
     end
     $fclose(list);
-    $display("scan order  %0d cells  %0d mismatches", CELLS, mismatches);
+    $display("scan order %s  %0d cells  %0d mismatches", pattern, CELLS, mismatches);
     failures += mismatches;
   endtask
 
-  task automatic parallel_test(string instruction, logic [2:0] code, int offset);
-    int longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      longest = (int'(expected[offset + chain]) > longest) ? int'(expected[offset + chain]) : longest;
+  // pattern k holds bit k of each cell's chain and position and the last pattern holds ones, so every two
+  // cells differ in some pattern and every cell is read at both values
+  task automatic coded_test(string file, int cycles);
+    for (int pattern = 0; pattern <= code_bits(cycles); pattern++) begin
+      wpc_shift = 1;
+      shift_parallel(cycles, pattern);
+      wpc_shift = 0;
+      order_test(file, $sformatf("pattern %0d", pattern));
     end
+  endtask
+
+  function automatic int longest(int offset);
+    int length = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      length = (int'(expected[offset + chain]) > length) ? int'(expected[offset + chain]) : length;
+    end
+    return length;
+  endfunction
+
+  task automatic parallel_test(string instruction, logic [2:0] code, int offset);
+    int cycles = longest(offset) + MARGIN;
     load_instruction(code);
     wpc_shift = 1;
-    shift_parallel(longest + MARGIN);
+    shift_parallel(cycles);
     wpc_shift = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      check(instruction, chain, longest + MARGIN, int'(expected[offset + chain]), expected[offset + CHAINS + chain][0]);
+      check(instruction, chain, cycles, int'(expected[offset + chain]), expected[offset + CHAINS + chain][0]);
     end
   endtask
 
@@ -225,7 +251,8 @@ module scan_shift_tb;
     wrstn = 1;
     wrck_cycle();
     parallel_test("WP_INTEST", WP_INTEST, 2 * CHAINS);
-    order_test(order);
+    order_test(order, "random");
+    coded_test(order, longest(2 * CHAINS));
     parallel_test("WP_EXTEST", WP_EXTEST, 0);
     serial_test("WS_EXTEST", WS_EXTEST, 4 * CHAINS);
     serial_test("WS_INTEST_SCAN", WS_INTEST_SCAN, 4 * CHAINS + 2);

@@ -64,3 +64,10 @@ Verification section gives why no port test within the specification can see the
 
 The IR drop at the workload's power, 0.05 point under its limit, is the figure with the least
 margin.
+
+A release run, ``signoff run signoff/vgw_slice.toml -j 8 --release``, of commit ``5896c19``
+on the same layout (the commits after ``f2ef7f5`` change documents, the scan shift bench and
+the Makefile's memory-test power target only) took 89 minutes and ended::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS vgw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

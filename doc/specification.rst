@@ -902,5 +902,7 @@ its misses lay in the bench's start-up checks on gate-level runs and in the
 list of test-mode crossings. From freeze on, CI also runs sign-off's
 coverage check, and any RTL change needs a reason from a report, a review or
 a failing test, recorded in the run records. The outline, a square of
-289.44 um side less its north-east quarter, is taken from the synthesized
-netlist at freeze.
+289.44 um side less its north-east quarter, was taken from the synthesized
+netlist at freeze at 50% starting utilization. It is a fixed number in the
+floorplan since then, so a netlist change no longer moves it, and its
+bounding box of 83,776 um2 is a limit of sign-off.

@@ -25,13 +25,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# side of the square box; the north-east quarter is cut away, and the core keeps a margin inside the L
-# core area of the L: (side - 2 margin)^2 - side^2 / 4
+# side of the square box, fixed at RTL freeze; the north-east quarter is cut away, and the core keeps a margin
+# inside the L
 set margin 1.08
-set grid 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization_target}]
-set side [expr {(4 * $margin + sqrt(4 * $margin * $margin + 3 * $core_area)) / 1.5}]
-set side [expr {ceil($side / $grid) * $grid}]
+set side $outline_side
 set half [expr {$side / 2}]
 set inner [expr {$half - $margin}]
 set far [expr {$side - $margin}]

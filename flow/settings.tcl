@@ -22,8 +22,10 @@ set supply_layers {M8 M9}
 set halo 2.16
 set channel_least 8.64
 
-# starting utilization of the scan-replaced cells and macros over the core
+# starting utilization of the scan-replaced cells and macros over the core, and the side of the L's square
+# box that it gave at RTL freeze (a multiple of the 2.16 um grid); the outline no longer follows the netlist
 set utilization_target 0.50
+set outline_side 289.44
 
 # corners from the clock tree on: slow for setup, fast for hold
 set corners {slow SS fast FF}

@@ -93,3 +93,8 @@ max = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# outline at RTL freeze: the bounding box of the L, 289.44 um square, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 83776

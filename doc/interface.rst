@@ -1311,7 +1311,8 @@ rising edge.
    * - ``selectwir`` and ``updatewr``
      - The instruction in the shift register takes effect.
    * - ``selectwir`` and ``capturewr``
-     - No action.
+     - No action. The boundary register and the chains hold, and so do the
+       output pins, whatever the instruction.
    * - not ``selectwir``, and ``capturewr``
      - The selected data register captures.
    * - not ``selectwir``, and ``shiftwr``
@@ -1328,11 +1329,16 @@ WS_BYPASS.
 WBY is one flop. It captures 0 and shifts from ``wsi`` to ``wso``.
 
 In WS_EXTEST and WS_INTEST_SCAN, ``wrck`` reaches the ``clk`` and ``pclk``
-registers only at edges with ``shiftwr`` or ``capturewr`` high. Scan enable
-is ``shiftwr``. At a capture edge the boundary cells of inputs capture their
-pins and those of outputs capture the core's next value. Output pins follow
-the boundary cells as they shift. The dedicated cells of ``egr_ready`` and
-``rep_ready`` capture their pins.
+registers only at edges with ``selectwir`` low and ``shiftwr`` or
+``capturewr`` high, so loading an instruction never moves the boundary
+register. Scan enable is ``shiftwr``. At a capture edge the boundary cells
+of inputs capture their pins and those of outputs capture the core's next
+value. Output pins follow the boundary cells as they shift. The dedicated
+cells of ``egr_ready`` and ``rep_ready`` capture their pins. In
+WS_INTEST_SCAN and WP_INTEST the egress and replication output registers
+take these two cells' values as their ready inputs, in place of the pins, so
+no flop outside the input boundary cells captures a value that depends on
+a functional input pin.
 
 Parallel protocol
 -----------------

@@ -423,18 +423,25 @@ Boundary register
 -----------------
 
 The port registers are the boundary cells. ``egr_ready`` and ``rep_ready``
-have dedicated observe cells, which capture the pin every cycle and have no
-functional load. There are 1,344 boundary cells: 564 on ingress, 569 on
+reach the hold enables of the egress and replication output and skid
+registers without a register, so each has a dedicated control-and-observe
+cell that captures the pin every cycle. In WP_INTEST and WS_INTEST_SCAN the
+hold enables take the cell's value instead of the pin, because the pins of
+the neighbouring blocks are unknown while the chip is tested. The select is
+decoded from the WIR, which is static while the chains are loaded and
+captured. There are 1,344 boundary cells: 564 on ingress, 569 on
 egress, 97 on the replication port, 29 on the metering port and 85 on APB.
 
 Because a port register serves as its own boundary cell, it must shift on
 ``wrck`` in the serial instructions. In WS_EXTEST and WS_INTEST_SCAN a
 clock mux at the root of each of the ``clk`` and ``pclk`` trees selects
 ``wrck``. Behind each mux a clock gate lets ``wrck`` through only while
-``shiftwr`` or ``capturewr`` is high. A scan flop cannot hold its value
-while clocked, and ``wrck`` runs on through the update and idle states of
-the controller, so an ungated clock would overwrite the shifted pattern.
-The gate is held open in every other instruction.
+``shiftwr`` or ``capturewr`` is high and ``selectwir`` is low. A scan flop
+cannot hold its value while clocked, and ``wrck`` runs on through the update
+and idle states of the controller, so an ungated clock would overwrite the
+shifted pattern. While ``selectwir`` is high only the WIR operates, so an
+instruction load neither shifts nor captures the chains, and the boundary
+outputs hold still. The gate is held open in every other instruction.
 
 Chains
 ------

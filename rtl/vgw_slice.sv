@@ -90,6 +90,7 @@ module vgw_slice
   logic clock_select;
   logic clock_enable;
   logic scan_enable;
+  logic internal_test;
   logic mbist_done;
   logic mbist_fail;
   logic [3:0] mbist_macro;
@@ -119,7 +120,8 @@ module vgw_slice
     .memory_test(memory_test),
     .clock_select(clock_select),
     .clock_enable(clock_enable),
-    .scan_enable(scan_enable)
+    .scan_enable(scan_enable),
+    .internal_test(internal_test)
   );
 
   // scan segment ends, stitched in the layout
@@ -203,14 +205,20 @@ module vgw_slice
 
   assign block_ingress = test_mode_core;
 
-  // observe cells of the two ready pins
+  // boundary cells of the two ready pins, which reach the output hold enables without a register. In the
+  // internal test instructions the enables take the cell instead of the pin, whose state is unknown then.
   (* keep = "true" *) logic egr_ready_observe;
   (* keep = "true" *) logic rep_ready_observe;
+  logic egr_ready_core;
+  logic rep_ready_core;
 
   always_ff @(posedge clk_core) begin
     egr_ready_observe <= egr_ready;
     rep_ready_observe <= rep_ready;
   end
+
+  assign egr_ready_core = internal_test ? egr_ready_observe : egr_ready;
+  assign rep_ready_core = internal_test ? rep_ready_observe : rep_ready;
 
   // ingress
   logic buffer_pop;
@@ -354,7 +362,7 @@ module vgw_slice
     .in_stall(out_stall),
     .egr_data(egr_data),
     .egr_valid(egr_valid),
-    .egr_ready(egr_ready),
+    .egr_ready(egr_ready_core),
     .egr_sop(egr_sop),
     .egr_eop(egr_eop),
     .egr_bytes(egr_bytes),
@@ -504,7 +512,7 @@ module vgw_slice
     .rep_push_dir(rep_push_dir),
     .rep_credit_sent(rep_credit_sent),
     .rep_valid(rep_valid),
-    .rep_ready(rep_ready),
+    .rep_ready(rep_ready_core),
     .rep_bitmap(rep_bitmap),
     .rep_bd(rep_bd),
     .rep_port(rep_port),

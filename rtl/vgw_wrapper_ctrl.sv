@@ -33,7 +33,8 @@ module vgw_wrapper_ctrl
   output logic memory_test,
   output logic clock_select,
   output logic clock_enable,
-  output logic scan_enable
+  output logic scan_enable,
+  output logic internal_test
 );
 
   logic [2:0] instruction_shift;
@@ -89,13 +90,14 @@ module vgw_wrapper_ctrl
   assign wp_intest = (instruction == WP_INTEST);
   assign parallel = wp_intest || (instruction == WP_EXTEST);
   assign bypass_selected = !extest_serial && !intest_serial && !mbist_selected;
+  assign internal_test = wp_intest || intest_serial;
 
-  // clock gate and scan enable
+  // clock gate and scan enable; while selectwir is high only the WIR operates, so wrck reaches neither tree
   always_comb begin
     clock_enable = 1'b1;
     scan_enable = 1'b0;
     if (clock_select) begin
-      clock_enable = shiftwr | capturewr;
+      clock_enable = !selectwir && (shiftwr || capturewr);
       scan_enable = shiftwr;
     end else if (parallel) begin
       scan_enable = wpc_shift;

@@ -57,11 +57,13 @@ Packets that the slice cannot handle inline are forwarded unmodified with
 an exception code. These are IPv4 headers with options, IPv6 headers
 followed by an extension header, UDP ports and tunnel versions that the
 slice does not know, Geneve options beyond ``OPT_BYTES`` and critical
-options. Other faults drop the packet and count it by reason in one of
-seven 32-bit counters. Metering sends a request for each eligible packet to
-the metering block in the notch, and a red response drops the packet. The
-full rules and the decision order are in Interfaces, section Packet
-processing.
+options. An option area longer than ``OPT_BYTES`` is not walked, and the
+packet takes exception 1 wherever a critical option lies in it, even when
+the packet ends before its inner Ethernet header. Other faults drop the
+packet and count it by reason in one of seven 32-bit counters. Metering
+sends a request for each eligible packet to the metering block in the
+notch, and a red response drops the packet. The full rules and the decision
+order are in Interfaces, section Packet processing.
 
 Control
 -------

@@ -316,6 +316,25 @@ class Exceptions(Setup):
         self.assertException(result, EXCEPTION_CRITICAL, frame)
         self.assertIsNone(result.meter_request)
 
+    def test_early_stop_length(self):
+        # cut one byte short of the inner ethernet header
+        def cut(frame, strip):
+            return frame[:strip + 13]
+
+        options = [Option(1, 0x01, bytes(28)), Option(2, 0x80)]
+        frame = self.geneve_frame(inner_frame(), options=options)
+        short = cut(frame, 14 + 40 + 16 + 36)
+        self.assertException(self.decap(short), EXCEPTION_OPTIONS, short)
+        frame = tunnel_frame(inner_frame(), VNI_VXLAN, ip_fields={"options": bytes(4)})
+        short = cut(frame, 14 + 20 + 16)
+        self.assertException(self.decap(short), EXCEPTION_IP, short)
+        frame = tunnel_frame(inner_frame(), VNI_VXLAN, destination_port=4790)
+        short = cut(frame, 14 + 20 + 16)
+        self.assertException(self.decap(short), EXCEPTION_TUNNEL, short)
+
+        frame = self.geneve_frame(inner_frame(), options=[Option(2, 0x80)])
+        self.assertEqual(self.decap(cut(frame, 14 + 40 + 16 + 4)).drop, DROP_MALFORMED)
+
     def test_exception_order(self):
         frame = tunnel_frame(inner_frame(), VNI_VXLAN, destination_port=1,
                              ip_fields={"options": bytes(4)})

@@ -177,10 +177,13 @@ def parse_outer(data, config, opt_bytes):
 
     # lengths and inner destination
     result.strip = tunnel + 8 + options
-    if len(data) < result.strip + 14:
-        result.malformed = True
-    if result.strip + 14 > INNER_WINDOW:
-        exceptions.add(EXCEPTION_OPTIONS)
+    # Only a packet parsed up to its inner frame is judged by length, because a parse that
+    # stopped early forwards the packet unmodified.
+    if exceptions <= {EXCEPTION_CRITICAL}:
+        if len(data) < result.strip + 14:
+            result.malformed = True
+        if result.strip + 14 > INNER_WINDOW:
+            exceptions.add(EXCEPTION_OPTIONS)
     result.inner_mcast = bool(reader.byte(result.strip) & 1)
     result.exception = first_exception(exceptions)
     return result

@@ -827,6 +827,37 @@ def run_exceptions():
     add(encap(rng, fixture, longest, bd=BD_GENEVE_FULL, dest=fixture.peer6, kind="ipv6"))
     add(encap(rng, fixture, 9000, dest=FLOOD, kind="ipv4"))
 
+    # a critical option against every lookup drop, which it beats
+    def critical(total):
+        return geneve_options(rng, total, critical=True)
+
+    add(decap(rng, decap_frame(rng, inner(), VNI_MISSING, geneve=True, options=critical(8))))
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True, source=PEER_UNKNOWN,
+                               options=critical(12))))
+    add(decap(rng, decap_frame(rng, inner(), VNI_INVALID, geneve=True, options=critical(OPT_BYTES))))
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE, geneve=True, outer="ipv6",
+                               options=critical(8))), color=2)
+    add(decap(rng, decap_frame(rng, inner(multicast=True), VNI_SPARSE, geneve=True,
+                               options=critical(4)), port=4))
+
+    # a critical option in a malformed packet
+    overrun = [Option(0x0102, 0x81, bytes(4)), Option(0x0101, 0x01, bytes(8), length=31)]
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True, options=overrun,
+                               geneve_fields={"opt_len": OPT_BYTES // 4})))
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True, options=critical(8),
+                               geneve_fields={"protocol": 0x0800})))
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True, options=critical(8),
+                               ip_fields={"fragment": 3})))
+    outer = 14 + 20 + 16
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True,
+                               options=critical(OPT_BYTES))[:outer + OPT_BYTES + 13]))
+
+    # a critical option beyond the option depth, and such a packet cut short of its inner frame
+    first = [Option(0x0102, 0x85, bytes(4))] + geneve_options(rng, OPT_BYTES)
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True, options=first)))
+    add(decap(rng, decap_frame(rng, inner(), VNI_GENEVE_FULL, geneve=True,
+                               options=critical(OPT_BYTES + 4))[:outer + OPT_BYTES + 4 + 13]))
+
     case.setup(traffic)
 
     # registers

@@ -7,8 +7,9 @@ review traced concrete cases through it in normal operation, at its limits
 and across mode changes, recomputed its budgets, and kept only faults it
 could show with a failing case. Each case was confirmed with the plan's own
 figures before the plan was changed, and no requirement was relaxed. Cases
-R1 to R9 come from that review, and S1 to S3 from a second review of the
-changed plan.
+R1 to R9 come from that review, and S1 to S6 from a second review of the
+changed plan. S4 to S6 were read in the frozen RTL, and their fixes are RTL
+changes after freeze.
 
 The review confirmed these parts of the plan: the macro area of 16,741 um2
 against the LEF views, the row layouts, the pins of each edge against its
@@ -179,3 +180,47 @@ routed layout.
      - ``+test=min_encap`` and ``+test=min_decap`` with flooded packets,
        through ``FIGURE cycles_per_packet``. RTL assertions against credit
        overflow.
+   * - S4
+     - ``egr_ready`` and ``rep_ready`` drove the hold enables of the egress
+       and replication output and skid registers directly, and their cells
+       only observed. In WP_INTEST and WS_INTEST_SCAN, with the neighbours'
+       pins unknown, about 1,300 flops captured values that depended on
+       them (432 and 75 chain cells unloaded X in WP_INTEST, 847 and 75 in
+       WS_INTEST_SCAN). ``ing_valid``, ``ing_sop`` and ``ing_eop`` reached
+       the ``ing_ready`` cell behind a mask that was itself a scan cell.
+     - high
+     - Both ready cells are control-and-observe: in the internal test
+       instructions the hold enables take the cell instead of the pin. The
+       same instructions block ingress from the WIR decode, not from the
+       synchronized flag. The port budgets of both pins are unchanged.
+     - The unknown-input simulation of the final netlist: load, capture and
+       unload in WP_INTEST and WS_INTEST_SCAN with every functional input
+       unknown, in which only input boundary cells may unload X. Sign-off's
+       timing of the two pins' paths in func mode.
+   * - S5
+     - The wrapper clock gate opened on ``shiftwr`` or ``capturewr`` whatever
+       ``selectwir`` was, so reloading the WIR in WS_EXTEST or
+       WS_INTEST_SCAN shifted and captured the chains: 681 output pins moved
+       during the reload, and 359 of 1,344 boundary bits came back wrong.
+     - high
+     - ``wrck`` reaches the ``clk`` and ``pclk`` trees only with ``selectwir``
+       low, so only the WIR operates during an instruction load.
+     - The wrapper netlist simulation: a boundary pattern loaded in
+       WS_EXTEST, the WIR reloaded with WS_EXTEST while every output pin is
+       watched, then capture and unload against the same pattern captured
+       without the reload.
+   * - S6
+     - No test carried a Geneve critical option together with a drop
+       reason, or one beyond ``OPT_BYTES`` in a packet that ends before its
+       inner frame. The second showed that the reference model dropped such
+       a packet as malformed, where the interface and the RTL forward it
+       with its exception.
+     - low
+     - The model judges a packet by length only once it is parsed up to its
+       inner frame. The specification states how an option area beyond
+       ``OPT_BYTES`` is treated; the priority of the critical option stands
+       in Interfaces, section Decision.
+     - ``+test=exceptions``: a critical option within ``OPT_BYTES`` in
+       packets 8, 9 and 133 to 150, beyond it in packets 10, 155 and 156,
+       and with a drop reason in packets 146 to 154 (counted from 0 in the
+       case file). The model's unit test of an early stop in a short packet.

@@ -203,7 +203,9 @@ module vgw_slice
     .q(test_mode_core)
   );
 
-  assign block_ingress = test_mode_core;
+  // the internal test instructions block ingress from the WIR itself, because the synchronized flag is a scan
+  // cell, and ing_ready's cell would otherwise capture a value that depends on the ingress pins
+  assign block_ingress = test_mode_core || internal_test;
 
   // boundary cells of the two ready pins, which reach the output hold enables without a register. In the
   // internal test instructions the enables take the cell instead of the pin, whose state is unknown then.

@@ -29,6 +29,48 @@ module wrapper_tb;
 
   logic [2:0] loaded = WS_BYPASS;
 
+  // functional output pins, ing_ready in the top bit
+  localparam int OUTPUT_PORTS = 26;
+  localparam string OUTPUT_NAMES [OUTPUT_PORTS] = '{"ing_ready", "egr_data", "egr_valid", "egr_sop", "egr_eop",
+    "egr_bytes", "egr_dir", "egr_len", "egr_port", "egr_bd", "egr_dest", "egr_exception", "egr_color", "rep_valid",
+    "rep_bitmap", "rep_bd", "rep_port", "rep_len", "rep_dir", "mtr_req_valid", "mtr_req_id", "mtr_req_len",
+    "mtr_req_dir", "apb_prdata", "apb_pready", "apb_pslverr"};
+  localparam int OUTPUT_WIDTHS [OUTPUT_PORTS] = '{1, 512, 1, 1, 1, 7, 1, 14, 6, 10, 10, 3, 2, 1, 64, 10, 6, 14, 1, 1, 10,
+    14, 1, 32, 1, 1};
+
+  wire [1023:0] outputs_now = 1024'({ing_ready, egr_data, egr_valid, egr_sop, egr_eop, egr_bytes, egr_dir, egr_len,
+                                    egr_port, egr_bd, egr_dest, egr_exception, egr_color, rep_valid, rep_bitmap, rep_bd,
+                                    rep_port, rep_len, rep_dir, mtr_req_valid, mtr_req_id, mtr_req_len, mtr_req_dir,
+                                    apb_prdata, apb_pready, apb_pslverr});
+
+  // output pins that change while watched, against their values when watching began
+  bit watching = 1'b0;
+  logic [1023:0] held_outputs;
+  logic [1023:0] moved_outputs;
+  realtime first_move;
+  always @(outputs_now) begin
+    if (watching) begin
+      if (moved_outputs === '0) begin
+        first_move = $realtime;
+      end
+      for (int index = 0; index < 1024; index++) begin
+        if (outputs_now[index] !== held_outputs[index]) begin
+          moved_outputs[index] = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic string output_name(int index);
+    for (int port = OUTPUT_PORTS - 1; port >= 0; port--) begin
+      if (index < OUTPUT_WIDTHS[port]) begin
+        return (OUTPUT_WIDTHS[port] == 1) ? OUTPUT_NAMES[port] : $sformatf("%s[%0d]", OUTPUT_NAMES[port], index);
+      end
+      index -= OUTPUT_WIDTHS[port];
+    end
+    return "none";
+  endfunction
+
   function automatic bit follows(int length, bit inverted);
     for (int cycle = length; cycle < shifts; cycle++) begin
       if (shifted_out[cycle] !== (shifted_in[cycle-length] ^ inverted)) begin
@@ -80,8 +122,8 @@ module wrapper_tb;
   endtask
 
   // the data register between wsi and wso, and ing_ready in the instruction
-  task automatic check_register(string name, logic [2:0] code, int expected, bit expected_inverted, int ready);
-    int length;
+  task automatic check_register(string name, logic [2:0] code, int expected, bit expected_inverted, int ready,
+                                output int length);
     bit inverted;
     logic captured;
     load(name, code);
@@ -141,10 +183,110 @@ module wrapper_tb;
     end
   endtask
 
+  // the whole pattern through wsi, so the register keeps its end
+  task automatic fill(logic pattern []);
+    logic out;
+    foreach (pattern[index]) begin
+      wrapper_step(1'b0, 1'b1, 1'b0, 1'b0, pattern[index], out);
+    end
+  endtask
+
+  task automatic capture_unload(int length, output logic unloaded []);
+    logic out;
+    unloaded = new[length];
+    wrapper_step(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, out);
+    foreach (unloaded[index]) begin
+      wrapper_step(1'b0, 1'b1, 1'b0, 1'b0, 1'b0, unloaded[index]);
+    end
+  endtask
+
+  // an instruction load in WS_EXTEST moves neither the boundary register nor the output pins. The output cells
+  // capture the core's next value, so the prediction is the capture of the same pattern without the reload, with
+  // a pattern long enough to set every scan flop and the same number of wrck edges in place of the reload.
+  task automatic check_reload(int length, int total);
+    logic out;
+    logic pattern [];
+    logic predicted [];
+    logic unloaded [];
+    int clk_pulses;
+    int pclk_pulses;
+    int moved = 0;
+    int mismatches = 0;
+
+    pattern = new[length + total];
+    foreach (pattern[index]) begin
+      pattern[index] = 1'($urandom);
+    end
+
+    // prediction
+    fill(pattern);
+    wrapper_step(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, out);
+    repeat (5) wrapper_step(1'b0, 1'b0, 1'b0, 1'b0, 1'b0, out);
+    capture_unload(length, predicted);
+
+    // the same pattern, then the WIR captured, shifted and updated with WS_EXTEST
+    fill(pattern);
+    wrapper_step(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, out);
+    clk_pulses = clk_tree_pulses;
+    pclk_pulses = pclk_tree_pulses;
+    held_outputs = outputs_now;
+    moved_outputs = '0;
+    watching = 1'b1;
+    wrapper_step(1'b1, 1'b0, 1'b1, 1'b0, 1'b0, out);
+    for (int position = 0; position < 3; position++) begin
+      wrapper_step(1'b1, 1'b1, 1'b0, 1'b0, WS_EXTEST[position], out);
+    end
+    wrapper_step(1'b1, 1'b0, 1'b0, 1'b1, 1'b0, out);
+    watching = 1'b0;
+    selectwir = 1'b0;
+    updatewr = 1'b0;
+
+    for (int index = 0; index < 1024; index++) begin
+      if (moved_outputs[index] === 1'b1) begin
+        moved++;
+        if (moved <= 8) begin
+          $display("WS_EXTEST reload: %s changed, %b before the reload and %b after it", output_name(index),
+                   held_outputs[index], outputs_now[index]);
+        end
+      end
+    end
+    if (moved > 0) begin
+      string ports = "";
+      int index = 0;
+      for (int port = OUTPUT_PORTS - 1; port >= 0; port--) begin
+        int count = 0;
+        for (int position = 0; position < OUTPUT_WIDTHS[port]; position++) begin
+          count += (moved_outputs[index + position] === 1'b1);
+        end
+        if (count > 0) begin
+          ports = $sformatf(" %s %0d/%0d%s", OUTPUT_NAMES[port], count, OUTPUT_WIDTHS[port], ports);
+        end
+        index += OUTPUT_WIDTHS[port];
+      end
+      $display("WS_EXTEST reload: pins moved by port:%s", ports);
+      error($sformatf("WS_EXTEST reload: %0d output pins moved, the first at %t", moved, first_move));
+    end
+    if (clk_tree_pulses != clk_pulses || pclk_tree_pulses != pclk_pulses) begin
+      error($sformatf("WS_EXTEST reload: %0d clk and %0d pclk tree pulses", clk_tree_pulses - clk_pulses,
+                      pclk_tree_pulses - pclk_pulses));
+    end
+
+    capture_unload(length, unloaded);
+    foreach (unloaded[index]) begin
+      if (unloaded[index] !== predicted[index]) begin
+        mismatches++;
+      end
+    end
+    if (mismatches > 0) begin
+      error($sformatf("WS_EXTEST reload: %0d of %0d bits captured after the reload differ from the prediction",
+                      mismatches, length));
+    end else if (moved == 0) begin
+      $display("WS_EXTEST reload: output pins held, no tree pulse, %0d captured bits as predicted", length);
+    end
+  endtask
+
   function automatic logic [1023:0] observed_outputs();
-    return 1024'({ing_ready, egr_data, egr_valid, egr_sop, egr_eop, egr_bytes, egr_dir, egr_len, egr_port, egr_bd, egr_dest,
-                  egr_exception, egr_color, rep_valid, rep_bitmap, rep_bd, rep_port, rep_len, rep_dir, mtr_req_valid,
-                  mtr_req_id, mtr_req_len, mtr_req_dir, apb_prdata, apb_pready, apb_pslverr});
+    return outputs_now;
   endfunction
 
   initial begin
@@ -153,6 +295,7 @@ module wrapper_tb;
     int extest_inverted;
     int intest_inverted;
     int length;
+    int boundary_length;
     bit inverted;
     logic captured;
 
@@ -170,12 +313,12 @@ module wrapper_tb;
     repeat (100) @(posedge clk);
 
     // functional and bypass instructions first, since the scan instructions leave every flop undefined
-    check_register("WS_BYPASS", WS_BYPASS, 1, 0, 1);
-    check_register("undefined", 3'b110, 1, 0, 1);
-    check_register("undefined", 3'b111, 1, 0, 1);
-    check_register("WP_INTEST", WP_INTEST, 1, 0, 0);
-    check_register("WP_EXTEST", WP_EXTEST, 1, 0, 0);
-    check_register("WS_MBIST", WS_MBIST, 17, 0, 0);
+    check_register("WS_BYPASS", WS_BYPASS, 1, 0, 1, length);
+    check_register("undefined", 3'b110, 1, 0, 1, length);
+    check_register("undefined", 3'b111, 1, 0, 1, length);
+    check_register("WP_INTEST", WP_INTEST, 1, 0, 0, length);
+    check_register("WP_EXTEST", WP_EXTEST, 1, 0, 0, length);
+    check_register("WS_MBIST", WS_MBIST, 17, 0, 0, length);
 
     // boundary register and whole chain, with lengths from the chain description when it is given
     load("WS_EXTEST", WS_EXTEST);
@@ -190,8 +333,17 @@ module wrapper_tb;
       $display("WS_EXTEST %03b: register of %0d bits%s", WS_EXTEST, length, inverted ? ", inverted" : "");
       check_hold(length, inverted);
     end
-    check_register("WS_INTEST_SCAN", WS_INTEST_SCAN, intest_length, 1'(intest_inverted), -1);
-    check_register("WS_BYPASS", WS_BYPASS, 1, 0, -1);
+    boundary_length = length;
+    check_register("WS_INTEST_SCAN", WS_INTEST_SCAN, intest_length, 1'(intest_inverted), -1, length);
+
+    // a WIR reload in WS_EXTEST, with a pattern as long as both registers together
+    if (boundary_length > 0 && length > 0) begin
+      load("WS_EXTEST", WS_EXTEST);
+      check_reload(boundary_length, length);
+    end else begin
+      error("WS_EXTEST reload not checked, since a register length is unknown");
+    end
+    check_register("WS_BYPASS", WS_BYPASS, 1, 0, -1, length);
 
     if (errors == 0) begin
       $display("wrapper simulation PASS");

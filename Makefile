@@ -4,9 +4,15 @@
 SIGNOFF_CONFIG = signoff/vgw_slice.toml
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks mbist-power clean bumps bumps-check
+.PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks mbist-power clean bumps bumps-check \
+  handoff handoff-read
 
 all: layout images views
+
+# hand-off package, the sign-off run that it belongs to, and the scratch folder of its read
+HANDOFF ?= $(FLOW_BUILD)/handoff
+HANDOFF_READ ?= $(FLOW_BUILD)/handoff_read
+SIGNOFF_RUN ?= build/signoff/vgw_slice
 
 include tools/tools.mk
 
@@ -62,6 +68,29 @@ own-checks: $(VIEWS)/chains.json
 mbist-power:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=+test=mbist -D power_from=mbist_window_start_ns \
 	  -D power_to=mbist_window_end_ns -j $(SIGNOFF_CORES) --out build/signoff/mbist_power
+
+# the routed layout as sign-off judged it, its views, each mode's SDC resolved on sign-off's parasitics, and those
+# parasitics in one folder with a manifest. The layout is never rebuilt here (-o), so that a source changed since
+# sign-off cannot put another layout in its place, and the packing fails where the DEF or GDS is not the one that
+# sign-off read.
+handoff:
+	$(MAKE) --no-print-directory -o $(LAYOUT)/final.odb views $(RESOLVED_FILES)
+	rm -rf $(HANDOFF)
+	$(PYTHON) scripts/manifest.py --out $(HANDOFF) --signoff $(SIGNOFF_RUN)/report.json --database $(LAYOUT)/final.odb \
+	  --file vgw_slice.odb=$(LAYOUT)/final.odb --file vgw_slice.def=$(LAYOUT)/final.def \
+	  --file vgw_slice.gds=$(LAYOUT)/final.gds --view vgw_slice.lef=$(VIEWS)/vgw_slice.lef \
+	  $(foreach corner,$(VIEW_CORNERS),--view vgw_slice_$(corner).lib=$(VIEWS)/vgw_slice_$(corner).lib) \
+	  $(foreach corner,$(VIEW_CORNERS),--view vgw_slice_shift_$(corner).lib=$(VIEWS)/vgw_slice_shift_$(corner).lib) \
+	  --file vgw_slice_ss.spef=$(SIGNOFF_RUN)/parasitics/SS.spef --file vgw_slice_tt.spef=$(SIGNOFF_RUN)/parasitics/TT.spef \
+	  --file vgw_slice_ff.spef=$(SIGNOFF_RUN)/parasitics/FF.spef --view vgw_slice.v=$(VIEWS)/vgw_slice.v \
+	  $(foreach sdc,$(notdir $(wildcard constraints/*.sdc)),--file $(sdc)=$(VIEWS)/$(sdc)) \
+	  $(foreach sdc,$(notdir $(RESOLVED_FILES)),--view $(sdc)=$(VIEWS)/$(sdc)) \
+	  --view chains.json=$(VIEWS)/chains.json --view pin_order.csv=$(VIEWS)/pin_order.csv \
+	  --file signoff_report.json=$(SIGNOFF_RUN)/report.json
+
+# the integrator's read of the package, from its folder, the signed-off constraints and the timer's sessions on it
+handoff-read: $(HANDOFF_READ)/database.def $(HANDOFF_SESSIONS)
+	$(PYTHON) scripts/read_handoff.py $(HANDOFF) --constraints constraints --database-def $< --sessions $(HANDOFF_READ)
 
 clean:
 	rm -rf build/vgw_slice

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 set results $::env(RESULTS)
-set views $results/views
+set views $::env(VIEWS)
 file mkdir $views
 set_thread_count $::env(THREADS)
 set view $::env(VIEW)
@@ -69,9 +69,47 @@ if {$view eq "abstract"} {
   file delete $abstract.full
   puts "abstract: [llength [$block getBTerms]] pins, outline [join $outline {, }], obstructions on $layers"
 
+} elseif {$view eq "constraints"} {
+  # one mode's constraints with every port delay resolved, at the three corners in one session, so that the
+  # helper's register is the one nearest the mean clock arrival at all of them. The parasitics are read before
+  # the SDC, because the helper measures the arrivals when the SDC calls it.
+  set corners {ss tt ff}
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [string toupper $corner]
+    foreach vt $vt_list {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+  }
+  read_db $results/layout/final.odb
+  foreach corner $corners {
+    read_spef -corner $corner $::env(PARASITICS)/[string toupper $corner].spef
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $::env(OUT)
+
+  # with several corners loaded, write_sdc names the first corner's library on each driving cell, which a
+  # reader with another corner's libraries alone can't find, so the cell is left to be found by name as in
+  # the mode's SDC
+  set file [open $::env(OUT)]
+  set text [read $file]
+  close $file
+  set file [open $::env(OUT) w]
+  puts -nonewline $file [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+  close $file
+  puts "resolved constraints: $::env(OUT)"
+
 } else {
-  # timing model of one corner (ss, ff or tt) in a session of its own: with several corners loaded every
-  # model takes the slow corner's clock-to-output
+  # timing model of one corner (ss, ff or tt) and one mode in a session of its own: with several corners loaded
+  # every model takes the slow corner's clock-to-output
   define_corners $view
   set process [string toupper $view]
   foreach vt $vt_list {
@@ -98,6 +136,7 @@ if {$view eq "abstract"} {
   read_spef $results/layout/final.spef
 
   set design [[ord::get_db_block] getName]
-  write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
-  puts "timing model: $views/${design}_$view.lib"
+  set model $::env(MODEL)
+  write_timing_model -library_name $model -cell_name $design $views/$model.lib
+  puts "timing model: $views/$model.lib"
 }

@@ -201,9 +201,9 @@ $(POPPY_SIM) -f $(SIM_BUILD)/$(1)/sources.f --top $(1)_tb $(3) > $(SIM_BUILD)/$(
 endef
 NETSIM_PREPARE = python3 scripts/netsim.py --design $(SIM_NETLIST) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
 
-.PHONY: netsim netsim-wrapper netsim-mbist netsim-four-state
+.PHONY: netsim netsim-wrapper netsim-mbist netsim-four-state netsim-unknown-input
 
-netsim: netsim-wrapper netsim-mbist netsim-four-state
+netsim: netsim-wrapper netsim-mbist netsim-four-state netsim-unknown-input
 
 netsim-wrapper:
 	@$(NETSIM_PREPARE) --bench wrapper --out $(SIM_BUILD)/wrapper
@@ -217,6 +217,11 @@ netsim-mbist:
 netsim-four-state:
 	@$(NETSIM_PREPARE) --bench four_state --out $(SIM_BUILD)/four_state
 	@$(call netsim_run,four_state,four_state)
+
+# the internal-test captures with every functional input unknown; it needs a stitched netlist and its chain description
+netsim-unknown-input:
+	@$(NETSIM_PREPARE) --bench unknown_input --out $(SIM_BUILD)/unknown_input
+	@$(call netsim_run,unknown_input,unknown_input)
 
 # the chain and instruction description from the stitched layout, and the shift simulation through every chain
 SCAN_BUILD ?= $(FLOW_BUILD)/scan
@@ -237,15 +242,15 @@ scan-shift: $(SCAN_DESCRIPTION)
 	  [ $$status -eq 0 ] && grep -q "^scan shift PASS$$" $(SCAN_BUILD)/sim/scan_shift.log \
 	  || { echo "scan shift FAIL, log in $(SCAN_BUILD)/sim/scan_shift.log"; exit 1; }
 
-# hand-off views from the final database: the abstract, a timing model for each corner in a session of its own,
-# each mode's SDC, the netlist and parasitics, the chain description and the pin order. The model leaves out the
-# exceptions with -to, the clock crossings, which only makes it tighter (LPN-0006).
+# hand-off views from the final database: the abstract, timing models of the functional and the shift mode for
+# each corner in a session of their own, each mode's SDC, the netlist and parasitics, the chain description and the
+# pin order. The model leaves out the exceptions with -to, the clock crossings, which only makes it tighter (LPN-0006).
 VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = ss ff tt
-VIEW_FILES = $(VIEWS)/vgw_slice.lef $(VIEW_CORNERS:%=$(VIEWS)/vgw_slice_%.lib) \
+VIEW_FILES = $(VIEWS)/vgw_slice.lef $(VIEW_CORNERS:%=$(VIEWS)/vgw_slice_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/vgw_slice_shift_%.lib) \
   $(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/*.sdc)) $(VIEWS)/vgw_slice.v $(VIEWS)/vgw_slice.spef \
   $(VIEWS)/chains.json $(VIEWS)/pin_order.csv
-LAYPNR_VIEWS = RESULTS=$(FLOW_BUILD) THREADS=$(THREADS) laypnr --no-guess --allow LPN-0006 -exit flow/views.tcl
+LAYPNR_VIEWS = RESULTS=$(FLOW_BUILD) VIEWS=$(VIEWS) THREADS=$(THREADS) laypnr --no-guess --allow LPN-0006 -exit flow/views.tcl
 .PHONY: views
 
 views: $(VIEW_FILES)
@@ -257,8 +262,25 @@ $(VIEWS)/vgw_slice.lef: $(LAYOUT)/final.odb flow/views.tcl
 	@grep -E "^abstract:" $(LOGS)/views_abstract.log
 
 $(VIEWS)/vgw_slice_%.lib: $(LAYOUT)/final.odb flow/views.tcl $(FLOW_SDC)
-	VIEW=$* SDC=$(FLOW_SDC) $(LAYPNR_VIEWS) > $(LOGS)/views_$*.log 2>&1 \
+	VIEW=$* MODEL=vgw_slice_$* SDC=$(FLOW_SDC) $(LAYPNR_VIEWS) > $(LOGS)/views_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+# the parallel test port has arcs only in the shift mode
+$(VIEWS)/vgw_slice_shift_%.lib: $(LAYOUT)/final.odb flow/views.tcl constraints/shift.sdc
+	VIEW=$* MODEL=vgw_slice_shift_$* SDC=constraints/shift.sdc $(LAYPNR_VIEWS) > $(LOGS)/views_shift_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/views_shift_$*.log; exit 1; }
+
+# each mode's SDC written out with the reference pins that sign-off's helper picks, so that it reads without the
+# helper. They come from sign-off's parasitics, so they are written for the hand-off and not by make views. The
+# session loads the three corners, which reads the macros' one view three times (STA-1140) and meets the fast RVT
+# library's extra XOR arcs (STA-1122).
+RESOLVED_FILES = $(patsubst constraints/%.sdc,$(VIEWS)/vgw_slice_%.resolved.sdc,$(wildcard constraints/*.sdc))
+SIGNOFF_PARASITICS = $(SIGNOFF_RUN)/parasitics
+$(VIEWS)/vgw_slice_%.resolved.sdc: $(LAYOUT)/final.odb flow/views.tcl constraints/%.sdc \
+  $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/TT.spef $(SIGNOFF_PARASITICS)/FF.spef
+	VIEW=constraints SDC=constraints/$*.sdc PARASITICS=$(SIGNOFF_PARASITICS) OUT=$@ RESULTS=$(FLOW_BUILD) VIEWS=$(VIEWS) \
+	  THREADS=$(THREADS) laypnr --no-guess --allow STA-1140,STA-1122 -exit flow/views.tcl > $(LOGS)/views_resolved_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/views_resolved_$*.log; exit 1; }
 
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
@@ -280,3 +302,47 @@ $(VIEWS)/chains.json: $(LAYOUT)/final.odb scripts/chain_description.tcl
 $(VIEWS)/pin_order.csv: $(LAYOUT)/final.odb scripts/pin_order.tcl
 	@mkdir -p $(VIEWS)
 	DEF=$(LAYOUT)/final.def OUT=$@ tclsh scripts/pin_order.tcl
+
+# the packaged database opened by laypnr, the one reader of its format, and written as DEF for the hand-off read
+$(HANDOFF_READ)/database.def: $(HANDOFF)/vgw_slice.odb scripts/database_def.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< DEF=$@ laypnr --no-guess -exit scripts/database_def.tcl > $(@D)/database_def.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/database_def.log; exit 1; }
+
+# each packaged SDC in a timer session on the packaged netlist, written out again for the hand-off read: the signed-off
+# one with sign-off's helper on the packaged parasitics, its resolved copy in a plain session. The tap cells have no
+# timing view (ORD-2011). A session that fails leaves no output and goes on, and the read counts the mode as a miss.
+HANDOFF_MODES = $(basename $(notdir $(wildcard constraints/*.sdc)))
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_READ)/$(mode).signed.sdc $(HANDOFF_READ)/$(mode).resolved.sdc)
+LAYPNR_SESSION = PACKAGE=$(HANDOFF) THREADS=$(THREADS) \
+  laypnr --no-guess --allow STA-1140,STA-1122,ORD-2011 -exit scripts/read_constraints.tcl
+
+$(HANDOFF_READ)/%.signed.sdc: $(HANDOFF)/manifest.json scripts/read_constraints.tcl
+	@mkdir -p $(@D)
+	@COPY=signed SDC=$(HANDOFF)/$*.sdc OUT=$@ $(LAYPNR_SESSION) > $(@D)/$*.signed.log 2>&1 \
+	  || { rm -f $@; tail -3 $(@D)/$*.signed.log; }
+
+$(HANDOFF_READ)/%.resolved.sdc: $(HANDOFF)/manifest.json scripts/read_constraints.tcl
+	@mkdir -p $(@D)
+	@COPY=resolved SDC=$(HANDOFF)/vgw_slice_$*.resolved.sdc OUT=$@ $(LAYPNR_SESSION) > $(@D)/$*.resolved.log 2>&1 \
+	  || { rm -f $@; tail -3 $(@D)/$*.resolved.log; }
+
+# figures of a finished layout for the integration notes, from FIGURES_BUILD (the flow's build by default) into
+# FIGURES. The floorplan, the final layout and each corner's timing are sessions of their own, and a last step
+# joins them. The corners are timed in laypnr: openroad's timer keeps only the conditional arcs of the kit's clock
+# gates under the mode's constants, so the registers behind them see the clock's falling edge alone. The scan inputs
+# of the floorplan are open until the chains are stitched (STA-9701).
+FIGURES_BUILD ?= $(FLOW_BUILD)
+FIGURES ?= $(FIGURES_BUILD)/figures
+FIGURES_SPEF ?= $(FIGURES_BUILD)/layout/final.spef
+FIGURES_RUN = PART=$$part BUILD=$(FIGURES_BUILD) OUT=$(FIGURES) SDC=$(FLOW_SDC) SPEF=$(FIGURES_SPEF) THREADS=$(THREADS)
+.PHONY: layout-figures
+
+layout-figures: $(FIGURES_BUILD)/layout/final.odb scripts/layout_figures.tcl
+	@mkdir -p $(FIGURES) && rm -f $(FIGURES)/*.dict $(FIGURES)/figures.*
+	@for part in floorplan layout ss ff; do \
+	  allow=$$([ $$part = floorplan ] && echo --allow STA-9701); \
+	  $(FIGURES_RUN) laypnr --no-guess $$allow -exit scripts/layout_figures.tcl > $(FIGURES)/$$part.log 2>&1 \
+	    || { tail -20 $(FIGURES)/$$part.log; exit 1; }; \
+	done
+	@part=report; $(FIGURES_RUN) tclsh scripts/layout_figures.tcl

@@ -203,7 +203,7 @@ foreach line [split [read $package] \n] {
   }
 }
 close $package
-set wrck_clocking "wrck on the clk and pclk trees through the clock muxes, passed while shiftwr or capturewr is high"
+set wrck_clocking "wrck on the clk and pclk trees through the clock muxes, passed while selectwir is low and shiftwr or capturewr is high"
 set port_clocking "the scan clock on the clk and pclk pins"
 set instructions [dict create \
   WS_BYPASS [list "wrapper bypass register" 1 0 none "functional clocks" "0"] \

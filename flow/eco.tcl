@@ -42,17 +42,17 @@ if {$from eq "route"} {
   close $file
 }
 
-# a round of repair on the extracted routes, in the mode of the constraints read, where setup, hold or a limit
-# fails or the router left markers: the fillers make way, the global routes follow the changed cells, the marked
-# nets lose their wires, and the router mends what is left open
-set failing [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [sta::max_slew_violation_count] > 0 \
+# a round of repair on the extracted routes, in the mode of the constraints read, where setup or a limit fails,
+# hold falls short of its ECO margin or the router left markers: the fillers make way, the global routes follow
+# the changed cells, the marked nets lose their wires, and the router mends what is left open
+set failing [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin || [sta::max_slew_violation_count] > 0 \
   || [sta::max_capacitance_violation_count] > 0 || [sta::max_fanout_violation_count] > 0 || [dict size $marked] > 0}]
 if {$failing} {
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -hold_missed_only
   detailed_placement
   foreach name [dict keys $marked] {
     set wire [[[ord::get_db_block] findNet $name] getWire]

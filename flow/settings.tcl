@@ -43,15 +43,21 @@ set macro_insertion_delay 100
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 
 # slack that repairs keep in hand (ps), and the delay cells that hold repair may use, which the weak-drive pattern
-# above bars
-set setup_margin 0
-set hold_margin 5
+# above bars. Hold repair pads only the ends that miss its margin and keeps the setup margin: a delay cell costs
+# about three times its fast-corner delay at the slow corner, and the port registers, which need tens of ps of
+# hold against the mean clock arrival, were padded again at each stage until their setup margin was gone.
+set setup_margin 100
+set hold_margin 8
 set hold_cells {}
 foreach vt $vt_list {
   foreach size {1 2 3 4} {
     lappend hold_cells HB${size}xp67_ASAP7_75t_[regsub {VT$} $vt {}]
   }
 }
+
+# the ECO rounds on the routed layout aim higher for hold: sign-off's own extraction read up to 3.6 ps less
+# hold slack than the layout's timer, on paths between the pclk and clk trees in the test modes
+set eco_hold_margin 12
 
 # global routing keeps a quarter of each signal layer's tracks for the detailed router
 set routing_adjustment 0.25

@@ -534,10 +534,16 @@ Power
 =====
 
 Power enters through bumps at a 50 um pitch across the L, VDD and VSS
-alternating as on a checkerboard. Each bump drives the M9 straps beneath
-it, and the grid continues down through the M8 mesh to the M1 rails of the
-standard-cell rows. The static IR limit is given with the
-other margins in section Sizes and margins.
+alternating as on a checkerboard. Each bump drives the three M9 straps of
+its net beneath its 16 um pad, and the grid continues down through the M8
+mesh, the M7, M6 and M5 straps and the M2 and M1 rails to the
+standard-cell rows. M8 and M9 carry only power, so their straps take the
+widest metal that the rules allow, 2.0 um wide and 1.125 um apart on a
+6.25 um pitch, which divides the bump pitch. Most of the static drop
+arises in this top mesh, where the current of the densely placed datapath
+in the south-west quarter flows sideways from bumps up to 72 um away. The
+static IR limit is given with the other margins in section Sizes and
+margins.
 
 Sizes and margins
 =================

@@ -53,8 +53,9 @@ ci: tools-check model-test cases-check bench mutants flow-ci bumps-check
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks on the final netlist
 FINAL = build/vgw_slice/layout/final.v
+SIGNOFF_ARGS ?=
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 # the chains are reordered after the clock tree, so the checks read the final layout's description

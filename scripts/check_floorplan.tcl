@@ -188,8 +188,8 @@ proc tree_root {net} {
     set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     if {$driver eq ""} { return [list $net $inverted] }
     set master [[[$driver getInst] getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master]} { return [list $net $inverted] }
-    if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return [list $net $inverted] }
+    if {[regexp {^(CK)?INV} $master]} { set inverted [expr {!$inverted}] }
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }

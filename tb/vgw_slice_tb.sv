@@ -1026,10 +1026,11 @@ module vgw_slice_tb;
   bit chain_test = 1'b0;
   bit parallel_loading = 1'b0;
 
-  // the bench's instruction follows the update edge by 2 ns, so that edge is not checked
+  // the bench's instruction follows the update edge by 2 ns, so that edge is not checked. Before wrstn has
+  // cleared the WIR at start-up, the instruction of a netlist is whatever its flops powered up with.
   function automatic void watch_test_port();
     bit parallel;
-    if (chain_test) return;
+    if (chain_test || !started) return;
     parallel = (instruction == 3'b011 || instruction == 3'b100);
     if (!parallel && !updatewr && wpo !== '0) begin
       fail($sformatf("wpo %h not zero outside the parallel test instructions (instruction %03b)", wpo,

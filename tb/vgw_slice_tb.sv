@@ -788,12 +788,16 @@ module vgw_slice_tb;
     end
   endfunction
 
+  function automatic logic [EGRESS_WIDTH-1:0] egress_pins();
+    return {egr_valid, egr_sop, egr_eop, egr_bytes, egr_dir, egr_len, egr_port, egr_bd, egr_dest, egr_exception,
+            egr_color, egr_data};
+  endfunction
+
   function automatic void watch_egress();
     logic ready;
     logic [EGRESS_WIDTH-1:0] now;
     ready = pick_ready(egress_ready_percent, egress_stall_until);
-    now = {egr_valid, egr_sop, egr_eop, egr_bytes, egr_dir, egr_len, egr_port, egr_bd, egr_dest, egr_exception,
-           egr_color, egr_data};
+    now = egress_pins();
     if (!scoring) begin
       egress_collecting = 1'b0;
     end else begin
@@ -1580,6 +1584,30 @@ module vgw_slice_tb;
     end
   endtask
 
+  // the beat is judged by its pins alone, because the scoreboard is off once a test instruction is loaded
+  task automatic check_taken(int count, int line);
+    logic [EGRESS_WIDTH-1:0] held;
+    int i;
+    @(negedge clk);
+    if (egr_valid !== 1'b1 || egr_ready !== 1'b0) begin
+      fail($sformatf("no egress beat held with egr_ready low at the taken check (case line %0d): egr_valid %b egr_ready %b",
+                     line, egr_valid, egr_ready));
+      return;
+    end
+    held = egress_pins();
+    egress_ready_percent = 100;
+    for (i = 0; i < count; i++) begin
+      @(negedge clk);
+      if (egress_pins() !== held) break;
+    end
+    if (i == count) begin
+      fail($sformatf("egress beat still held %0d cycles after egr_ready rose under instruction %03b (case line %0d)",
+                     count, instruction, line));
+    end else begin
+      $display("held egress beat taken %0d cycles after egr_ready rose under instruction %03b", i + 1, instruction);
+    end
+  endtask
+
   task automatic print_figure(string name);
     case (name)
       "bytes_per_cycle": begin
@@ -1662,6 +1690,7 @@ module vgw_slice_tb;
       "mbist": read_mbist(17'(step.value[0]), 17'(step.value[1]), step.line);
       "blocked": check_blocked(int'(step.value[0]), step.line);
       "unblocked": wait_unblocked(int'(step.value[0]), step.line);
+      "taken": check_taken(int'(step.value[0]), step.line);
       "figure": print_figure(step.target);
       default: fail($sformatf("unknown step %s at case line %0d", step.kind, step.line));
     endcase

@@ -40,6 +40,9 @@ NAME.in
                              BOUND + WINDOW cycles
     blocked N                ing_ready must stay low N cycles
     unblocked N              ing_ready must rise within N cycles
+    taken N                  a beat must be on offer with egr_ready low; ready
+                             rises for good and the beat must leave within N
+                             cycles, judged at the pins only
     figure NAME              print FIGURE NAME
   pkt WAIT FLAGS GAP SEG DIR LEN PORT BD DEST
                              ingress packet, offered once WAIT steps are done
@@ -1276,6 +1279,19 @@ def run_mbist():
         case.packet(pkt)
     case.drain()
     case.check_counters()
+
+    # a beat held on egress when WP_INTEST takes effect. The egress now sees egr_ready through its boundary
+    # cell, a cycle late, and the beat must still leave once ready rises. The packet is not drained first,
+    # which the interface forbids, but nothing is scored from the load until the resets below.
+    held = next(pkt for pkt in traffic
+                if len(pkt.data) > 64 and (outcome := Slice(case.config, case.tables, OPT_BYTES).process(pkt, 0))
+                and outcome.egress is not None and outcome.replication is None and outcome.meter_request is None)
+    case.step("ready", 0, target="egr")
+    case.packet(held)
+    case.step("wait", 200, target="clk", wait=case.packets)
+    case.step("wir", WP_INTEST, WS_BYPASS)
+    case.step("taken", 8)
+    case.step("wir", WS_BYPASS, WP_INTEST)
 
     # the scan instructions leave every flop undefined, so both resets and a new setup follow;
     # WBY is not selected in the serial ones and keeps the last bit of the bypass check

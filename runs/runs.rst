@@ -97,6 +97,39 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 90,070
      - 15,089
+   * - ready cells and WIR clocking, old repair settings
+     - ``1589bec``
+     - 16
+     - GDS
+     - +25.3
+     - 0.0
+     - +7.1 at FF
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - hold repair on missing ends, wider M8 and M9 straps
+     - ``808164b``
+     - 16
+     - GDS
+     - +105.2 (sign-off: +99.7)
+     - 0.0
+     - +12.0 at FF (sign-off: +8.2, every mode)
+     - none
+     - 0
+     - 90,761
+     - 15,171
+   * - rep_ready leaves behind a delay buffer (not kept)
+     - ``808164b`` and a trial script
+     - 16
+     - GDS
+     - +52.6
+     - 0.0
+     - +12.0 at FF
+     - none
+     - not counted
+     - not counted
+     - not counted
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
@@ -105,6 +138,8 @@ Records: ``opt-bytes-sizing.rst`` (the first synthesis at every OPT_BYTES),
 ``first-placement.rst`` (the placed design and the parser's long path), ``first-route.rst``
 (clock trees, routing and the GDS), ``signoff-1.rst`` (the first whole sign-off),
 ``signoff-2.rst`` (the second, the first in which every check reported), ``scan-reorder.rst``
-(the chains reordered by clock leaf) and ``signoff-3.rst`` (the whole sign-off of the
-reordered layout). From ``ff438a3`` on, cells are counted as sign-off counts placed cells,
-without fillers.
+(the chains reordered by clock leaf), ``signoff-3.rst`` (the whole sign-off of the
+reordered layout), ``review-fixes.rst`` (review cases S4 to S6), ``hold-repair.rst`` (hold
+repair that spent the ready inputs' margin), ``ir-drop.rst`` (the top mesh) and
+``signoff-4.rst`` (the fourth whole sign-off, from a clean clone). From ``ff438a3``
+on, cells are counted as sign-off counts placed cells, without fillers.

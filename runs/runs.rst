@@ -141,5 +141,6 @@ Records: ``opt-bytes-sizing.rst`` (the first synthesis at every OPT_BYTES),
 (the chains reordered by clock leaf), ``signoff-3.rst`` (the whole sign-off of the
 reordered layout), ``review-fixes.rst`` (review cases S4 to S6), ``hold-repair.rst`` (hold
 repair that spent the ready inputs' margin), ``ir-drop.rst`` (the top mesh) and
-``signoff-4.rst`` (the fourth whole sign-off, from a clean clone). From ``ff438a3``
+``signoff-4.rst`` (the fourth whole sign-off, from a clean clone) and ``handoff.rst`` (the
+hand-off package and its read). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

@@ -9,7 +9,8 @@ edges. Ports, registers and protocols are given in Interfaces, and the
 outline, budgets and margins in the Specification.
 
 Figures that depend on the layout are those of the layout built from
-commit ``808164b``, which later commits of release 1.0 rebuild unchanged.
+commit ``808164b``, which later commits rebuild unchanged, release 1.0
+(``88a0851``, tag ``v1.0``) among them.
 Each table names the run that made its figures. ``make layout-figures`` runs ``scripts/layout_figures.tcl``
 on the final layout and writes ``figures.txt`` and ``figures.json``.
 

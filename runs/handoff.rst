@@ -22,6 +22,18 @@ were written from the layout's own extraction.
     vgw_slice.def: equal to build/vgw_slice/layout/final.def as sign-off read it
     vgw_slice.gds: equal to build/vgw_slice/layout/final.gds as sign-off read it
 
+Package of release 1.0
+----------------------
+
+The package of release 1.0 was built in a clean clone of ``88a0851`` from the release run's
+report (``make handoff SIGNOFF_RUN=build/signoff/release``, ``release-1.0.rst``) and read back
+in the same way: 27 files and the manifest, tree clean, SIGNOFF PASS (release), and::
+
+    hand-off read PASS: 28 files, 1 not read by design, 0 misses
+
+Its layout is the one described here, byte for byte, so the read below holds for it file by
+file.
+
 Timing of the parallel test port
 --------------------------------
 

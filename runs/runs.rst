@@ -116,7 +116,7 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 0.0
      - +12.0 at FF (sign-off: +8.2, every mode)
      - none
-     - 0
+     - 58
      - 90,761
      - 15,171
    * - rep_ready leaves behind a delay buffer (not kept)
@@ -130,6 +130,17 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - not counted
      - not counted
      - not counted
+   * - release 1.0, clean checkout
+     - ``88a0851``
+     - 16
+     - GDS (byte for byte that of ``808164b``)
+     - +105.2 (sign-off: +99.7)
+     - 0.0
+     - +12.0 at FF (sign-off: +8.2, every mode)
+     - none
+     - 58
+     - 90,761
+     - 15,171
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
@@ -141,6 +152,7 @@ Records: ``opt-bytes-sizing.rst`` (the first synthesis at every OPT_BYTES),
 (the chains reordered by clock leaf), ``signoff-3.rst`` (the whole sign-off of the
 reordered layout), ``review-fixes.rst`` (review cases S4 to S6), ``hold-repair.rst`` (hold
 repair that spent the ready inputs' margin), ``ir-drop.rst`` (the top mesh) and
-``signoff-4.rst`` (the fourth whole sign-off, from a clean clone) and ``handoff.rst`` (the
-hand-off package and its read). From ``ff438a3``
+``signoff-4.rst`` (the fourth whole sign-off, from a clean clone), ``handoff.rst`` (the
+hand-off package and its read) and ``release-1.0.rst`` (the rebuild, whole sign-off and release
+run of release 1.0). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

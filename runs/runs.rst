@@ -141,6 +141,17 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 90,761
      - 15,171
+   * - skid register enable without rep_ready (trial, not in release 1.0)
+     - ``9c29d81`` and an RTL change
+     - 16
+     - GDS
+     - +112.4 (sign-off: +118.3)
+     - 0.0
+     - +12.0 at FF (sign-off: +7.6, every mode)
+     - none
+     - 58
+     - 88,530
+     - 14,991
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
@@ -153,6 +164,7 @@ Records: ``opt-bytes-sizing.rst`` (the first synthesis at every OPT_BYTES),
 reordered layout), ``review-fixes.rst`` (review cases S4 to S6), ``hold-repair.rst`` (hold
 repair that spent the ready inputs' margin), ``ir-drop.rst`` (the top mesh) and
 ``signoff-4.rst`` (the fourth whole sign-off, from a clean clone), ``handoff.rst`` (the
-hand-off package and its read) and ``release-1.0.rst`` (the rebuild, whole sign-off and release
-run of release 1.0). From ``ff438a3``
+hand-off package and its read), ``release-1.0.rst`` (the rebuild, whole sign-off and release
+run of release 1.0) and ``skid-enable.rst`` (the skid register's enable without rep_ready, a
+trial after the release). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

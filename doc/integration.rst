@@ -495,8 +495,9 @@ as it shifts, and the chip's logic that they feed must tolerate that.
 Ready pins
 ----------
 
-``egr_ready`` and ``rep_ready`` reach the hold enables of the egress and
-replication output and skid registers without a register. Each has a
+``egr_ready`` reaches the hold enables of the egress output and skid
+registers and ``rep_ready`` those of the replication output registers and
+valid flags, both without a register. Each has a
 control-and-observe boundary cell that captures its pin in every cycle.
 In WP_INTEST and WS_INTEST_SCAN the hold enables take the cell's value in
 place of the pin, so the tester sets the two ready inputs of the core

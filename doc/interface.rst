@@ -7,7 +7,8 @@ descriptor and metering), an APB4 slave on ``pclk`` and an IEEE 1500 wrapper
 with a serial port on ``wrck`` and a 16-chain parallel port. Every functional
 input is captured in a port register and every functional output is driven
 from a register, with two exceptions: ``egr_ready`` and ``rep_ready`` drive
-the hold enables of their output and skid registers directly. The port
+the hold enables of their output registers directly (and ``egr_ready``
+those of the egress skid register too). The port
 registers are also the wrapper's boundary cells. The 1500 ports are not
 registered.
 

@@ -424,9 +424,12 @@ Interfaces, section Test access.
 Boundary register
 -----------------
 
-The port registers are the boundary cells. ``egr_ready`` and ``rep_ready``
-reach the hold enables of the egress and replication output and skid
-registers without a register, so each has a dedicated control-and-observe
+The port registers are the boundary cells. ``egr_ready`` reaches the hold
+enables of the egress output and skid registers and ``rep_ready`` those of
+the replication output registers and valid flags, both without a register
+(the replication skid register takes every descriptor taken from the queue
+and counts only while its valid flag is set, so its enable needs no
+``rep_ready``), so each has a dedicated control-and-observe
 cell that captures the pin every cycle. In WP_INTEST and WS_INTEST_SCAN the
 hold enables take the cell's value instead of the pin, because the pins of
 the neighbouring blocks are unknown while the chip is tested. The select is
@@ -663,7 +666,7 @@ clocked at the mean arrival of the tree.
 The tightest paths are ``egr_ready`` and ``rep_ready``, which are not
 registered. ``egr_ready`` must reach the hold enables of about 1,150 egress
 output and skid flops along the south edge within 488 ps, and ``rep_ready``
-those of about 200 replication flops within 403 ps. Both need a buffer tree
+those of about 100 replication output flops and valid flags within 403 ps. Both need a buffer tree
 placed from the pin.
 
 Pins

@@ -93,7 +93,7 @@ module vgw_flood
 
   // The skid register is empty whenever a descriptor is taken from the
   // queue, so the queue side sees only registered state and rep_ready drives
-  // nothing but the hold enables.
+  // nothing but the valid flags and the output registers' hold enable.
   assign take = queued && !skid_valid;
   assign load_output = rep_ready || !rep_valid;
 
@@ -113,8 +113,11 @@ module vgw_flood
     end
   end
 
+  // The skid register takes every descriptor taken from the queue. Its
+  // content counts only while skid_valid is set, which happens on a take
+  // without load_output, so its enable needs no rep_ready.
   always_ff @(posedge clk) begin
-    if (!load_output && take) begin
+    if (take) begin
       skid <= head;
     end
   end

@@ -39,7 +39,7 @@ proc clock_root {inst} {
     switch -glob [[$cell getMaster] getName] {
       ICG* { set net [[$cell findITerm CLK] getNet] }
       AO22* { set net [[$cell findITerm A1] getNet] }
-      BUF* - HB* - INV* { set net [[$cell findITerm A] getNet] }
+      BUF* - HB* - INV* - CKINV* { set net [[$cell findITerm A] getNet] }
       default {
         set root [name $cell]
         break
@@ -61,7 +61,7 @@ proc boundary_port {inst} {
       if {[regexp {^(ing|egr|rep|mtr|apb)_} [$port getName]]} { return [$port getName] }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }
@@ -86,7 +86,8 @@ proc boundary_port {inst} {
   return ""
 }
 
-# a segment, traced back from its end buffer through registers (SI), lockup latches (D), buffers and inverters;
+# a segment, traced back from its end buffer through registers (SI), lockup latches (D), buffers and inverters
+# (clock inverters among them, which repair may put on a scan path);
 # buffers and inverters in front of the first register count only where they follow the previous segment's end
 proc segment {end stop} {
   set cells {}
@@ -104,11 +105,11 @@ proc segment {end stop} {
     } elseif {[string match DLL* $master]} {
       lappend cells [list lockup $cell $inversions]
       set net [[$cell findITerm D] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && $cell ne $stop} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $cell ne $stop} {
       set ahead $cell
       set flips 0
-      while {[regexp {^(BUF|HB|INV)} [[$ahead getMaster] getName]] && $ahead ne $stop} {
-        if {[string match INV* [[$ahead getMaster] getName]]} { incr flips }
+      while {[regexp {^(BUF|HB|INV|CKINV)} [[$ahead getMaster] getName]] && $ahead ne $stop} {
+        if {[regexp {^(INV|CKINV)} [[$ahead getMaster] getName]]} { incr flips }
         set source [driver [[$ahead findITerm A] getNet]]
         if {$source eq ""} break
         set ahead [$source getInst]

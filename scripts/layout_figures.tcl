@@ -90,7 +90,7 @@ proc hold_cells_before {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL" && [set source [driver $net]] ne ""} {
     set inst [$source getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} break
     if {[is_hold $inst]} { lappend found $inst }
     set net [[$inst findITerm A] getNet]
   }

@@ -902,8 +902,11 @@ SCAN_OUTPUT = {"SDFH": "QN", "DLL": "Q"}
 
 
 def family(master):
-    match = re.match(r"(SDFH|DLL|BUF|HB|INV|ICG|AO22)", master)
-    return match.group(1) if match else None
+    """a cell's family; the clock inverters, which repair may also put on data nets, count as inverters"""
+    match = re.match(r"(SDFH|DLL|BUF|HB|INV|CKINV|ICG|AO22)", master)
+    if not match:
+        return None
+    return "INV" if match.group(1) == "CKINV" else match.group(1)
 
 
 if expect("chains.json") and with_layout("chains.json"):

@@ -8,9 +8,10 @@ block of the chip fills that notch and meets the slice on its two inner
 edges. Ports, registers and protocols are given in Interfaces, and the
 outline, budgets and margins in the Specification.
 
-Figures that depend on the layout are those of the layout built from
-commit ``808164b``, which later commits rebuild unchanged, release 1.0
-(``88a0851``, tag ``v1.0``) among them.
+Figures that depend on the layout are those of release 1.1, the layout
+built from commit ``716d18a`` (tag ``v1.1``), whose replication skid
+register no longer takes ``rep_ready`` in its enable. Release 1.0
+(``88a0851``, tag ``v1.0``) is the layout before that change.
 Each table names the run that made its figures. ``make layout-figures`` runs ``scripts/layout_figures.tcl``
 on the final layout and writes ``figures.txt`` and ``figures.json``.
 
@@ -128,45 +129,45 @@ layout-figures``, functional mode, the layout's SPEF).
    * - ``clk``
      - 23,525
      - SS
-     - 418.5
-     - 439.4
-     - 429.0
-     - 20.9
+     - 392.4
+     - 419.0
+     - 405.2
+     - 26.6
    * - ``clk``
      -
      - FF
-     - 242.5
-     - 265.1
-     - 252.7
-     - 22.6
+     - 226.4
+     - 245.7
+     - 236.8
+     - 19.4
    * - ``pclk``
      - 430
      - SS
-     - 431.2
-     - 436.9
-     - 435.0
-     - 5.7
+     - 401.4
+     - 411.3
+     - 409.1
+     - 9.9
    * - ``pclk``
      -
      - FF
-     - 246.4
-     - 251.3
-     - 249.3
+     - 231.0
+     - 235.9
+     - 234.1
      - 4.9
    * - ``wrck``
      - 31
      - SS
-     - 407.6
-     - 408.4
-     - 408.0
-     - 0.8
+     - 418.6
+     - 419.8
+     - 419.1
+     - 1.1
    * - ``wrck``
      -
      - FF
-     - 241.2
-     - 242.3
-     - 241.8
-     - 1.1
+     - 248.0
+     - 250.8
+     - 249.6
+     - 2.8
 
 In the functional mode ``wrck`` clocks only the wrapper's own registers,
 the WIR, WBY and the memory-test result register. The port budgets of the
@@ -177,7 +178,7 @@ and the slice's mean, and any jitter beyond the uncertainty of 30 ps for
 setup and 10 ps for hold, is the chip's to budget.
 
 The nine macros are clocked ahead of the registers. Their clock pins lead
-the mean of the ``clk`` registers by 94.3 to 102.3 ps at SS and by 47.0 to 60.2 ps at FF. The lead gives the macros' inputs the 50 ps
+the mean of the ``clk`` registers by 86.9 to 99.9 ps at SS and by 50.4 to 60.3 ps at FF. The lead gives the macros' inputs the 50 ps
 of hold that their views ask for at every corner, and their read data the
 same time for setup, so 0 hold cells stand in
 front of a macro input.
@@ -283,7 +284,7 @@ Inputs are modelled with a BUFx4_ASAP7_75t_R driver and outputs with a
 inside the slice, so the pin capacitance and drive in the models are that
 buffer's. ``egr_ready`` and ``rep_ready`` reach the hold enables of wide
 register banks directly, about 1,150 flops along the south edge and about
-200 at the east edge, so the receivers must drive them from a register
+100 at the east edge, so the receivers must drive them from a register
 close to the pins within their budgets.
 
 Only a typical Liberty view exists for the macros. Their timing carries a
@@ -307,12 +308,12 @@ Power
      - Static drop, worse rail
      - Run
    * - encapsulation at full rate
-     - 100.3 mW
-     - 1.14%
+     - 99.6 mW
+     - 1.26%
      - sign-off's power and IR checks over the full-rate window
    * - memory test on all nine macros
-     - 85.1 mW
-     - 1.31%
+     - 84.7 mW
+     - 1.45%
      - the same checks over the memory test's window (``make mbist-power``)
 
 The limit is 3% on each rail at 1.25 times the larger of the two powers,
@@ -797,32 +798,32 @@ without taps and fillers, with the macros, over the core of the L
      - Area (um2)
      - Share of the core
    * - logic
-     - 84,607
-     - 14,545
+     - 83,997
+     - 14,512
      - 23.6%
    * - hold cells
-     - 4,498
-     - 320
-     - 0.5%
+     - 3,549
+     - 250
+     - 0.4%
    * - clock tree
-     - 1,656
-     - 306
-     - 0.5%
+     - 984
+     - 228
+     - 0.4%
    * - macros
      - 9
      - 16,741
      - 27.2%
    * - final layout
-     - 90,761
+     - 88,530
      -
-     - 51.8%
+     - 51.5%
    * - floorplan, before the tree and repair
      -
      -
      - 49.7%
 
-Hold cells are those that hold repair placed. 3,158
+Hold cells are those that hold repair placed. 2,262
 of them stand on scan paths, between a scan input and the output of the
-cell before it, in 3,043 of the 23,953 scan hops, and 0 on macro
-inputs. SLVT cells are 3.8% of the cells, against the
+cell before it, in 2,085 of the 23,953 scan hops, and 0 on macro
+inputs. SLVT cells are 4.8% of the cells, against the
 specification's limit of 25%.

@@ -34,6 +34,18 @@ in the same way: 27 files and the manifest, tree clean, SIGNOFF PASS (release), 
 Its layout is the one described here, byte for byte, so the read below holds for it file by
 file.
 
+Package of release 1.1
+----------------------
+
+The package of release 1.1 was built in the clean clone of ``release-1.1.rst`` at ``716d18a``
+from that release run's report in the same way: 27 files and the manifest (1,061 MB), tree
+clean, SIGNOFF PASS (release), and::
+
+    hand-off read PASS: 28 files, 1 not read by design, 0 misses
+
+Its layout is that of the skid register's change (``skid-enable.rst``); the read passed the same
+items for it, and the figures of the sections below are those of release 1.0's layout.
+
 Timing of the parallel test port
 --------------------------------
 

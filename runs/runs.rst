@@ -152,6 +152,17 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 88,530
      - 14,991
+   * - release 1.1, clean checkout
+     - ``716d18a`` (RTL of ``bd9d6e4``)
+     - 16
+     - GDS (byte for byte the trial's)
+     - +112.4 (sign-off: +118.3)
+     - 0.0
+     - +12.0 at FF (sign-off: +7.6, every mode)
+     - none
+     - 58
+     - 88,530
+     - 14,991
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
@@ -165,6 +176,7 @@ reordered layout), ``review-fixes.rst`` (review cases S4 to S6), ``hold-repair.r
 repair that spent the ready inputs' margin), ``ir-drop.rst`` (the top mesh) and
 ``signoff-4.rst`` (the fourth whole sign-off, from a clean clone), ``handoff.rst`` (the
 hand-off package and its read), ``release-1.0.rst`` (the rebuild, whole sign-off and release
-run of release 1.0) and ``skid-enable.rst`` (the skid register's enable without rep_ready, a
-trial after the release). From ``ff438a3``
+run of release 1.0), ``skid-enable.rst`` (the skid register's enable without rep_ready, a
+trial after that release) and ``release-1.1.rst`` (the rebuild, whole sign-off and release run
+of release 1.1, with that change). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

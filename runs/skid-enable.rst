@@ -22,7 +22,7 @@ only the valid flags and the output registers' enable. The change, in ``rtl/vgw_
          end
        end
 
-Trial on a clean clone of ``9c29d81`` with this change, not committed to the RTL:
+Trial on a clean clone of ``9c29d81`` with this change, before it was committed:
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,20 @@ Trial on a clean clone of ``9c29d81`` with this change, not committed to the RTL
      - 392.4 to 419.0 ps, 26.6 ps
 
 The trial meets the third sign-off's setup (+100.4 ps) with 17.9 ps to spare and its hold
-(+6.1 ps) with 1.5 ps. It is not part of release 1.0: the change is an RTL change after freeze
+(+6.1 ps) with 1.5 ps. It was not part of release 1.0: the change is an RTL change after freeze
 and needs the whole sign-off and a release run of its own, with the mutants and coverage drawn
 again on the changed RTL, the gate-level runs, the own checks on the final netlist and the power
 and IR drop. Only the checks named above ran on it. The skid register now toggles on every
 descriptor taken from the queue, which adds switching power that was not measured.
+
+Committed as release 1.1
+------------------------
+
+The change is commit ``bd9d6e4``, a change after freeze whose reason is the setup margin that
+review case S4 cost (Design review, row S4). Rebuilt from a clean clone, its layout came out byte
+for byte equal to the trial's (``final.def`` SHA-256 ``84793415``). The whole sign-off then ended
+SIGNOFF PASS with the same setup and hold as the trial's partial run, the mutants drawn again on
+the changed RTL were all caught (30 of 30, control 17 of 20, the same three survivors), and the
+own checks and the release run passed (``release-1.1.rst``). The workload's power at TT is
+99.6 mW against 100.3 mW of release 1.0; the skid register's extra loads are inside that figure
+and were not separated from the layout's other changes.

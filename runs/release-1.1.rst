@@ -198,11 +198,42 @@ into squares of 20 um. The worst point, 10.1 mV on VSS and 9.5 mV on VDD, is a s
 bitmap macro ``u_bmap.u_ram`` (placed at x 181.3 to 214.6 um, y 48.9 to 132.9 um) in the
 south-east arm. Its square reads 10.1 mV, where every other square of the map stays at or below
 8.1 mV (VSS) and 8.6 mV (VDD). Without that dimple the memory test's drop would be about
-1.23%, under the workload's 1.26%. The cells at the point are small AND-OR gates
-(``AO21x1``) at the ends of rows that the macro's halo cuts, so their rails can take current
-from the west only. That is the likely cause; the figure was not split further by layer as in
-``ir-drop.rst``. A supply strap or feed at the rows' ends beside the macros is the fix that
-this points to; it changes the layout and was not made in release 1.1.
+1.23%, under the workload's 1.26%.
+
+The VSS figure was split as in ``ir-drop.rst``: sign-off's IR script of that run was rerun
+outside sign-off, one thread each, with one input changed at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Change to the memory test's VSS run
+     - Worst point (mV)
+     - At (178.8, 108.0) (mV)
+   * - none
+     - 10.14
+     - 10.14
+   * - ``u_bmap.u_ram`` drawing no power
+     - 9.50
+     - 9.50
+   * - no macro drawing power
+     - 8.38
+     - 8.38
+   * - M1 to M5 and the vias up to V4 at 1% of their resistance
+     - 2.68 (at ``u_nh1.u_ram``)
+     - 2.36
+   * - V5 to M9 at 1% of their resistance
+     - 6.58
+     - 6.58
+
+The dimple is the standard cells' own current in the lower grid, not the macro's. Binned by
+10 um, the standard cells' power in the memory test's window is highest in the two squares at
+x 170 to 180 um, y 100 to 120 um (0.39 and 0.32 mW, against 0.07 mW on average): repair
+buffers, a leaf clock buffer, the memory-test collars' data registers and small gates, gathered
+at the rows' ends beside the bitmap macro. Their current runs along M1 and M2 rails to M5 straps
+that are 0.12 um wide on a 5.4 um pitch. Denser M5 straps or wider via arrays over the rows
+beside the macros, or spreading that cluster at placement, are the fixes this points to; each
+changes the layout, and none was made in release 1.1.
 
 Against the third sign-off, the layout before the review fixes (``signoff-3.rst``): setup at SS
 +118.3 ps against +100.4 ps and hold at FF +7.6 ps against +6.1 ps, both better. The workload's

@@ -163,6 +163,17 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 88,530
      - 14,991
+   * - M5 straps at half the pitch (trial, not in release 1.1)
+     - ``a578ba4`` and a grid change
+     - 16
+     - GDS
+     - +104.6 (sign-off: +112.4)
+     - 0.0
+     - +12.0 at FF (sign-off: +4.9, every mode)
+     - none
+     - 58
+     - 88,674
+     - 15,003
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
@@ -178,5 +189,6 @@ repair that spent the ready inputs' margin), ``ir-drop.rst`` (the top mesh) and
 hand-off package and its read), ``release-1.0.rst`` (the rebuild, whole sign-off and release
 run of release 1.0), ``skid-enable.rst`` (the skid register's enable without rep_ready, a
 trial after that release) and ``release-1.1.rst`` (the rebuild, whole sign-off and release run
-of release 1.1, with that change). From ``ff438a3``
+of release 1.1, with that change) and ``m5-straps.rst`` (M5 straps at half the pitch, a trial
+after release 1.1). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

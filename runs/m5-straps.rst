@@ -1,0 +1,66 @@
+M5 straps at half the pitch (trial after release 1.1)
+=====================================================
+
+Release 1.1 reads the memory test's static drop as 1.45% (VSS) against the workload's 1.26%
+(VDD), both under 2.2%, with the memory test's worst point a single dimple beside the bitmap
+macro. Splitting that point (``release-1.1.rst``, section Where the memory test's drop sits)
+put 7.8 of its 10.1 mV in M1 to M5 and the vias up to V4: the rows' rails reach the M5 straps
+only where a strap crosses them, once every 5.4 um for each supply, through a stack of three
+vias. Halving the M5 pitch halves both the rail length to the next strap and the number of rail
+segments that share a via stack, where the cells' current is densest, and it does so over the
+whole core, so the workload's drop falls too.
+
+The change, in ``flow/pdn.tcl``::
+
+    -add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    +add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+
+Trial on a clone of ``a578ba4`` (release 1.1's RTL) with this change, not committed to the
+flow. The layout was rebuilt from the floorplan, since the grid is drawn there, with the same
+netlist; the figures below come from three partial sign-off runs on it, at four threads each:
+``--only power,ir`` (the workload), ``make mbist-power`` (the memory test) and ``--only slack``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (``716d18a``)
+     - Trial
+   * - Workload: power at TT, static drop (worse rail)
+     - 99.6 mW, 1.261% (VDD)
+     - 99.7 mW, 0.944% (VDD), at a leaf clock buffer at (80.9, 5.1) um
+   * - Memory test: power at TT, static drop (worse rail)
+     - 84.7 mW, 1.448% (VSS)
+     - 84.6 mW, 0.874% (VDD), at (178.8, 118.0) um beside the bitmap macro
+   * - Setup at SS, sign-off ``slack``
+     - +118.3 ps
+     - +112.4 ps, ``rep_ready`` to ``u_flood.rep_len[9]``
+   * - Hold at FF, sign-off ``slack``, worst of five modes
+     - +7.6 ps (serial)
+     - +4.9 ps (serial), ``u_apb.hold_data[19]`` to ``u_table_access.template_length[3]``;
+       shift and capture +6.1, func and mbist +8.6
+   * - Setup and hold at SS and FF, layout's own report
+     - +112.4 and +12.0 ps
+     - +104.6 and +12.0 ps
+   * - Router markers, overflow
+     - 58 (the notch's known markers), none
+     - 58, none
+   * - Cells placed and routed, SLVT share
+     - 88,530, 4.8%
+     - 88,674, 3.6%
+   * - Hold cells on scan paths
+     - 2,262 in 2,085 hops
+     - 2,241 in 2,016 hops
+   * - ``clk`` at SS: latency, skew
+     - 392.4 to 419.0 ps, 26.6 ps
+     - 394.7 to 421.0 ps, 26.4 ps
+
+The denser straps take the memory test's drop below the workload's (0.87% against 0.94%) and
+both well under 2.2%, and setup at SS stays above the third sign-off's +100.4 ps. Hold does not:
++4.9 ps in the serial mode is 1.2 ps below the third sign-off's +6.1 ps, on a path from an APB
+staging register on the ``pclk`` tree to a table-access register on the ``clk`` tree, both of
+which the serial mode clocks from ``wrck``. The layout's own timer reads its worst hold at FF
+as +12.0 ps, so the ECO stage found nothing to repair; to close the gap it would have to repair
+hold with a margin in the serial mode's fast session. Only the checks named above ran on the trial; it needs a whole
+sign-off and a release run of its own before it can replace release 1.1's grid.

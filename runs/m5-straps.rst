@@ -64,3 +64,15 @@ which the serial mode clocks from ``wrck``. The layout's own timer reads its wor
 as +12.0 ps, so the ECO stage found nothing to repair; to close the gap it would have to repair
 hold with a margin in the serial mode's fast session. Only the checks named above ran on the trial; it needs a whole
 sign-off and a release run of its own before it can replace release 1.1's grid.
+
+A second trial on the same grid raised the ECO stage's hold margin from 12 to 16 ps in every
+mode (a one-line change in ``flow/eco.tcl``, also not committed), redoing the layout from the
+ECO stage on. Sign-off's ``slack`` (partial run, eight threads) then read setup +110.9 ps at SS
+(``rep_ready`` to ``u_flood.rep_len[9]``) and hold +12.0 ps at FF (serial; +12.4 ps in the
+other modes), both better than the third sign-off's. The cost is in the cells: ``make
+layout-figures`` counts 98,663 cells (10,000 more), 12,104 hold cells on scan paths in 11,503
+of the 23,953 scan hops (2,241 before), and 52.5% utilization over the L, since the shift and
+capture rounds pad the scan hops to the new margin too. Its power and drop were not measured.
+A margin that reaches only the paths where sign-off and the layout's timer disagree, such as
+the serial mode's ``pclk`` to ``clk`` paths, or the cause of that 7 ps disagreement, would avoid
+that cost; neither was tried.

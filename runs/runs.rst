@@ -174,6 +174,17 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 88,674
      - 15,003
+   * - M5 straps at half the pitch, ECO hold margin 16 ps (trial)
+     - ``a578ba4``, grid and ECO changes
+     - 16
+     - GDS
+     - +104.7 (sign-off: +110.9)
+     - 0.0
+     - +16.0 at FF (sign-off: +12.0, every mode)
+     - none
+     - 58
+     - 98,663
+     - 15,586
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.

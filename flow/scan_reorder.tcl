@@ -43,7 +43,7 @@ proc core_segment {chain} {
         lappend cells $inst
         set net [[$inst findITerm D] getNet]
       }
-      BUF* - HB* - INV* {
+      BUF* - HB* - INV* - CKINV* {
         if {$inst eq $start} break
         set net [[$inst findITerm A] getNet]
       }
@@ -140,7 +140,7 @@ proc output_net {iterm} {
 # buffers of the old hops that drive nothing now
 proc remove_unloaded {inst} {
   set count 0
-  while {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+  while {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} break
     set input [[$inst findITerm A] getNet]

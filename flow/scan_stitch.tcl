@@ -33,7 +33,7 @@ proc clock_root {inst} {
     switch -glob [[$cell getMaster] getName] {
       ICG* { set net [[$cell findITerm CLK] getNet] }
       AO22* { set net [[$cell findITerm A1] getNet] }
-      BUF* - HB* - INV* { set net [[$cell findITerm A] getNet] }
+      BUF* - HB* - INV* - CKINV* { set net [[$cell findITerm A] getNet] }
       default {
         set root [$cell getName]
         break
@@ -108,7 +108,7 @@ proc output_register {port} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} { return $inst }
-    if {![regexp {^(BUF|HB|INV)} $master]} { return "" }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
 }

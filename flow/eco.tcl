@@ -20,12 +20,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 lassign [split $signal_layers -] bottom top
 
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/$name.spef
-  read_spef $::results/$name.spef
+proc extract {name def} {
+  extract_routes $def $::results/$name.spef
+  read_routes $::results/$name.spef
 }
-extract ${from}_$mode
+extract ${from}_$mode $results/$from.def
 
 # nets that the router left with a marker against other metal, in the first round only; markers against an
 # obstruction alone stay, since no wire mends them
@@ -72,7 +71,7 @@ write_db $results/eco.odb
 write_def $results/eco.def
 
 if {$failing} {
-  extract eco_$mode
+  extract eco_$mode $results/eco.def
 }
 set stage eco_$mode
 if {$mode eq "rules"} {

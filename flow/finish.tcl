@@ -22,9 +22,8 @@ write_def $layout/final.def
 write_verilog -remove_cells $fill_cells $layout/final.v
 write_sdc $layout/final.sdc
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout/final.spef
-read_spef $layout/final.spef
+extract_routes $layout/final.def $layout/final.spef
+read_routes $layout/final.spef
 
 set stage finish
 source [file dirname [info script]]/report_corners.tcl

@@ -25,8 +25,7 @@ write_db $results/route.odb
 write_def $results/route.def
 
 # the kit has one set of extraction rules, which serves both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
-read_spef $results/route.spef
+extract_routes $results/route.def $results/route.spef
+read_routes $results/route.spef
 set stage route
 source [file dirname [info script]]/report_corners.tcl

@@ -55,9 +55,37 @@ foreach vt $vt_list {
   }
 }
 
-# the ECO rounds on the routed layout aim higher for hold: sign-off's own extraction read up to 3.6 ps less
-# hold slack than the layout's timer, on paths between the pclk and clk trees in the test modes
-set eco_hold_margin 12
+# hold margin of the ECO rounds on the routed layout. It stood at 12 ps while the layout's timer read the router's
+# own extraction, which put some hold paths several ps above sign-off's figure; with sign-off's extraction it is
+# the same as the earlier stages'
+set eco_hold_margin 8
+
+# parasitics from the routes: the layout's stages read them from OpenROAD's extractor run on the DEF that they
+# wrote (flow/extract.tcl), which is how sign-off extracts. The router's own extraction gave other networks on
+# the same routes (a clock net of 2.4 kohm in 58 resistors where sign-off has 35, one of 1.16 kohm) and read
+# hold up to 7.6 ps better than sign-off on paths between the pclk and clk trees in the serial mode. The
+# resistance of one via cut (ohm), which the technology LEF leaves at zero, is the kit's RC settings' figure
+# (given there in kohm); V9 joins only the supply bumps and keeps none.
+set flow_dir [file dirname [file normalize [info script]]]
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+proc extract_routes {def spef} {
+  file delete $spef
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_splash -threads 1 -exit $::flow_dir/extract.tcl > $spef.log 2>@1
+  if {![file exists $spef] || [catch {exec grep -q "^extract: " $spef.log}]} {
+    error "extraction of $def failed: see $spef.log"
+  }
+  puts [exec grep "^extract: " $spef.log]
+}
+
+# the extracted parasitics into the timer. The extraction leaves out nets without wires, the outputs that drive
+# nothing, and once the router has run the timer counts such a net as untimed, so every net first takes the
+# placement estimate, which the file then replaces
+proc read_routes {spef} {
+  estimate_parasitics -placement
+  read_spef $spef
+}
 
 # global routing keeps a quarter of each signal layer's tracks for the detailed router
 set routing_adjustment 0.25

@@ -4,11 +4,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2 under the rows, straps on M5 to M7, and meshes on M8 and M9 that take the bumps
+# rails on M1 and M2 under the rows, straps on M5 to M7, and meshes on M8 and M9 that take the bumps. The M5
+# straps stand at half the M6 pitch, so that each rail reaches a via stack to M5 every 2.7 um for each supply: at
+# 5.4 um the cells' own current in M1 to M5 made the memory test's worst drop, at the row ends beside the bitmap
+# macro, larger than the workload's
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 

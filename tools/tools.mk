@@ -133,7 +133,7 @@ congestion: $(FLOW_BUILD)/global_route.odb
 	  > $(LOGS)/congestion.log 2>&1 || { tail -20 $(LOGS)/congestion.log; exit 1; }
 
 # fill and detailed route
-INPUTS_route = $(FLOW_BUILD)/global_route.odb flow/route.tcl $(CORNER_INPUTS) $(FLOW_SDC)
+INPUTS_route = $(FLOW_BUILD)/global_route.odb flow/route.tcl flow/extract.tcl $(CORNER_INPUTS) $(FLOW_SDC)
 $(STAMPS)/route.sum: $(INPUTS_route)
 route: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum
@@ -147,7 +147,7 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum
 # clock muxes take a session of the fast corner alone, where only hold can fail, and a last functional round
 # checks what the test modes' repairs did to it
 ECO_ROUNDS ?= rules func capture shift mbist serial:fast func rules
-INPUTS_eco = $(FLOW_BUILD)/route.odb flow/eco.tcl $(CORNER_INPUTS) $(wildcard constraints/*.sdc)
+INPUTS_eco = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(CORNER_INPUTS) $(wildcard constraints/*.sdc)
 SETTINGS_eco = $(ECO_ROUNDS)
 $(STAMPS)/eco.sum: $(INPUTS_eco)
 eco: $(FLOW_BUILD)/eco.odb
@@ -164,7 +164,7 @@ $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sum
 
 # final database, DEF, netlist and parasitics, and the GDS merged from the cells' layouts
 LAYOUT = $(FLOW_BUILD)/layout
-INPUTS_finish = $(FLOW_BUILD)/eco.odb flow/finish.tcl $(CORNER_INPUTS) $(FLOW_SDC)
+INPUTS_finish = $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/extract.tcl $(CORNER_INPUTS) $(FLOW_SDC)
 $(STAMPS)/finish.sum: $(INPUTS_finish)
 finish: $(LAYOUT)/final.odb
 $(LAYOUT)/final.odb: $(STAMPS)/finish.sum

@@ -76,3 +76,68 @@ capture rounds pad the scan hops to the new margin too. Its power and drop were 
 A margin that reaches only the paths where sign-off and the layout's timer disagree, such as
 the serial mode's ``pclk`` to ``clk`` paths, or the cause of that 7 ps disagreement, would avoid
 that cost; neither was tried.
+
+The cause of the disagreement
+-----------------------------
+
+Timing the serial mode's worst path in the layout's own timer on the final layout of the first
+trial, once with the layout's parasitics and once with sign-off's (``parasitics/FF.spef`` of the
+partial run), gave +12.5 ps and +5.1 ps; sign-off read +4.9 ps. The timer agrees, the
+parasitics do not. The capture clock accounts for 6.6 ps of the 7.4 ps: on one net of its branch,
+``clknet_leaf_0__025089_``, the layout's file had 58 resistors and 20.8 fF and sign-off's 35
+resistors, one of 1.16 kohm, and 22.8 fF, and the buffer that it drives took 4.3 ps longer with
+sign-off's. The layout's stages took their parasitics from the router's own extraction; sign-off
+reads the layout's DEF back and runs OpenROAD's extractor with the kit's rules and a resistance
+for each via cut. Run the same way on the trial's DEF, OpenROAD's extractor wrote a file equal
+byte for byte to sign-off's, its date aside.
+
+The flow now extracts that way at the route, ECO and finish stages (``flow/extract.tcl``,
+``extract_routes`` in ``flow/settings.tcl``, commit ``904a561``), and, with sign-off's parasitics
+in the ECO rounds, their hold margin returns from 12 ps to the 8 ps of the earlier stages. The
+denser M5 grid went into the flow with it (``f750856``), and so did the chain scripts' CKINV
+patterns (``cef2da4``), which change nothing on a layout without such a cell on a chain.
+
+Third trial: the committed flow
+-------------------------------
+
+A clone of ``939b852`` with the three changes, uncommitted then and equal to commit ``a48601e``,
+rebuilt from synthesis (the settings file is an input of every stage) in about 20 minutes on
+eight threads. The same three partial runs, at four threads each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (``716d18a``)
+     - Third trial (``a48601e``)
+   * - Workload: power at TT, static drop (worse rail)
+     - 99.6 mW, 1.261% (VDD)
+     - 99.7 mW, 0.943% (VDD), at a leaf clock buffer at (80.9, 5.1) um
+   * - Memory test: power at TT, static drop (worse rail)
+     - 84.7 mW, 1.448% (VSS)
+     - 84.6 mW, 0.874% (VDD), at (178.8, 118.0) um beside the bitmap macro
+   * - Setup at SS, sign-off ``slack``
+     - +118.3 ps
+     - +111.1 ps, ``rep_ready`` to ``u_flood.rep_len[9]``
+   * - Hold at FF, sign-off ``slack``, worst of five modes
+     - +7.6 ps (serial)
+     - +7.4 ps (func, shift, capture, mbist), ``ing_port[5]`` to
+       ``u_ingress.beat_desc[25]``; serial +8.1
+   * - Setup and hold at SS and FF, layout's own report
+     - +112.4 and +12.0 ps
+     - +104.6 and +8.1 ps
+   * - Cells placed and routed, SLVT share
+     - 88,530, 4.8%
+     - 88,085, 3.6%
+   * - Hold cells, of them on scan paths
+     - 3,549; 2,262 in 2,085 hops
+     - 2,968; 1,702 in 1,574 hops
+   * - ``clk`` at SS: latency, skew
+     - 392.4 to 419.0 ps, 26.6 ps
+     - 400.2 to 421.4 ps, 21.1 ps
+
+Both drops are well under 2.2% and the memory test's is below the workload's; setup and hold are
+above the third sign-off's +100.4 ps and +6.1 ps, and the layout's own hold figure now lies
+0.7 ps above sign-off's instead of up to 7.6 ps. The ECO stage takes longer, since each
+extraction now reads the DEF in a session of its own (about a minute each).

@@ -1,5 +1,9 @@
 include = ["signoff/vgw_slice.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+# Every tool's time-out three times the default: in the serial mode the exception audit follows 24,790 paths from
+# wrck into the wrck_core registers (the instruction decode into every scan enable) and ran past the default hour at SS
+# in a whole run at eight jobs.
+patience = 3
 
 # a trial layout elsewhere: -D build=FOLDER. Power is taken over the full-rate window of the workload; the
 # memory test's power is the same check with -D workload=test=mbist and its own window.

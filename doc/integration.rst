@@ -8,10 +8,12 @@ block of the chip fills that notch and meets the slice on its two inner
 edges. Ports, registers and protocols are given in Interfaces, and the
 outline, budgets and margins in the Specification.
 
-Figures that depend on the layout are those of release 1.1, the layout
-built from commit ``716d18a`` (tag ``v1.1``), whose replication skid
-register no longer takes ``rep_ready`` in its enable. Release 1.0
-(``88a0851``, tag ``v1.0``) is the layout before that change.
+Figures that depend on the layout are those of release 1.2, the layout
+built from commit ``732113a`` (tag ``v1.2``). It has the RTL and
+constraints of release 1.1 (``716d18a``, tag ``v1.1``), whose replication
+skid register no longer takes ``rep_ready`` in its enable, and a denser
+M5 grid. Release 1.0 (``88a0851``, tag ``v1.0``) is the layout before
+the skid register's change.
 Each table names the run that made its figures. ``make layout-figures`` runs ``scripts/layout_figures.tcl``
 on the final layout and writes ``figures.txt`` and ``figures.json``.
 
@@ -129,45 +131,45 @@ layout-figures``, functional mode, the layout's SPEF).
    * - ``clk``
      - 23,525
      - SS
-     - 392.4
-     - 419.0
-     - 405.2
-     - 26.6
+     - 400.2
+     - 421.4
+     - 412.2
+     - 21.1
    * - ``clk``
      -
      - FF
-     - 226.4
-     - 245.7
-     - 236.8
-     - 19.4
+     - 233.5
+     - 255.4
+     - 244.9
+     - 21.9
    * - ``pclk``
      - 430
      - SS
-     - 401.4
-     - 411.3
-     - 409.1
-     - 9.9
+     - 401.5
+     - 411.1
+     - 408.6
+     - 9.7
    * - ``pclk``
      -
      - FF
-     - 231.0
-     - 235.9
-     - 234.1
-     - 4.9
+     - 232.1
+     - 240.1
+     - 237.1
+     - 8.0
    * - ``wrck``
      - 31
      - SS
-     - 418.6
-     - 419.8
-     - 419.1
-     - 1.1
+     - 394.8
+     - 397.0
+     - 396.2
+     - 2.2
    * - ``wrck``
      -
      - FF
-     - 248.0
-     - 250.8
-     - 249.6
-     - 2.8
+     - 231.8
+     - 234.3
+     - 233.4
+     - 2.5
 
 In the functional mode ``wrck`` clocks only the wrapper's own registers,
 the WIR, WBY and the memory-test result register. The port budgets of the
@@ -178,7 +180,7 @@ and the slice's mean, and any jitter beyond the uncertainty of 30 ps for
 setup and 10 ps for hold, is the chip's to budget.
 
 The nine macros are clocked ahead of the registers. Their clock pins lead
-the mean of the ``clk`` registers by 86.9 to 99.9 ps at SS and by 50.4 to 60.3 ps at FF. The lead gives the macros' inputs the 50 ps
+the mean of the ``clk`` registers by 92.7 to 103.8 ps at SS and by 46.8 to 61.8 ps at FF. The lead gives the macros' inputs the 50 ps
 of hold that their views ask for at every corner, and their read data the
 same time for setup, so 0 hold cells stand in
 front of a macro input.
@@ -188,7 +190,8 @@ Clock arcs of the timing models
 
 Each clock pin of the Liberty views carries a minimum and a maximum clock
 tree path arc, which the layout tool wrote from the final layout in the
-functional mode with propagated clocks and the layout's own extraction.
+functional mode with propagated clocks and the parasitics that sign-off
+also extracts (the kit's rules and a resistance for each via cut).
 The minimum arc of ``clk`` is the earliest arrival at any of its clock
 pins, which is a macro's, and the maximum arc the latest arrival at a
 register. The arcs are tables over the slew at the clock pin and carry no
@@ -308,12 +311,12 @@ Power
      - Static drop, worse rail
      - Run
    * - encapsulation at full rate
-     - 99.6 mW
-     - 1.26%
+     - 99.7 mW
+     - 0.94%
      - sign-off's power and IR checks over the full-rate window
    * - memory test on all nine macros
-     - 84.7 mW
-     - 1.45%
+     - 84.6 mW
+     - 0.87% (VDD)
      - the same checks over the memory test's window (``make mbist-power``)
 
 The limit is 3% on each rail at 1.25 times the larger of the two powers,
@@ -798,23 +801,23 @@ without taps and fillers, with the macros, over the core of the L
      - Area (um2)
      - Share of the core
    * - logic
-     - 83,997
-     - 14,512
+     - 84,158
+     - 14,517
      - 23.6%
    * - hold cells
-     - 3,549
-     - 250
+     - 2,968
+     - 221
      - 0.4%
    * - clock tree
-     - 984
-     - 228
+     - 959
+     - 231
      - 0.4%
    * - macros
      - 9
      - 16,741
      - 27.2%
    * - final layout
-     - 88,530
+     - 88,085
      -
      - 51.5%
    * - floorplan, before the tree and repair
@@ -822,8 +825,8 @@ without taps and fillers, with the macros, over the core of the L
      -
      - 49.7%
 
-Hold cells are those that hold repair placed. 2,262
+Hold cells are those that hold repair placed. 1,702
 of them stand on scan paths, between a scan input and the output of the
-cell before it, in 2,085 of the 23,953 scan hops, and 0 on macro
-inputs. SLVT cells are 4.8% of the cells, against the
+cell before it, in 1,574 of the 23,953 scan hops, and 0 on macro
+inputs. SLVT cells are 3.6% of the cells, against the
 specification's limit of 25%.

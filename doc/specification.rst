@@ -542,7 +542,9 @@ its net beneath its 16 um pad, and the grid continues down through the M8
 mesh, the M7, M6 and M5 straps and the M2 and M1 rails to the
 standard-cell rows. M8 and M9 carry only power, so their straps take the
 widest metal that the rules allow, 2.0 um wide and 1.125 um apart on a
-6.25 um pitch, which divides the bump pitch. Most of the static drop
+6.25 um pitch, which divides the bump pitch. The M5 straps stand on a
+2.7 um pitch, half that of M6, so that the rails of each row reach a via
+stack to M5 at least every 2.7 um for each supply. Most of the static drop
 arises in this top mesh, where the current of the densely placed datapath
 in the south-west quarter flows sideways from bumps up to 72 um away. The
 static IR limit is given with the other margins in section Sizes and

@@ -46,6 +46,17 @@ clean, SIGNOFF PASS (release), and::
 Its layout is that of the skid register's change (``skid-enable.rst``); the read passed the same
 items for it, and the figures of the sections below are those of release 1.0's layout.
 
+Package of release 1.2
+----------------------
+
+The package of release 1.2 was built in the clean clone of ``release-1.2.rst`` at ``732113a``
+from that release run's report in the same way: 27 files and the manifest (1,085 MB), tree clean, SIGNOFF PASS (release), and::
+
+    hand-off read PASS: 28 files, 1 not read by design, 0 misses
+
+Its layout is that of the denser M5 grid (``m5-straps.rst``); the figures of the sections below
+are those of release 1.0's layout.
+
 Timing of the parallel test port
 --------------------------------
 

@@ -196,6 +196,17 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 88,085
      - 14,969
+   * - release 1.2, clean checkout
+     - ``732113a`` (layout of ``a48601e``)
+     - 16
+     - GDS (byte for byte the third trial's)
+     - +104.6 (sign-off: +111.1)
+     - 0.0
+     - +8.1 at FF (sign-off: +7.4, every mode)
+     - none
+     - 58
+     - 88,085
+     - 14,969
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
@@ -210,7 +221,8 @@ repair that spent the ready inputs' margin), ``ir-drop.rst`` (the top mesh) and
 ``signoff-4.rst`` (the fourth whole sign-off, from a clean clone), ``handoff.rst`` (the
 hand-off package and its read), ``release-1.0.rst`` (the rebuild, whole sign-off and release
 run of release 1.0), ``skid-enable.rst`` (the skid register's enable without rep_ready, a
-trial after that release) and ``release-1.1.rst`` (the rebuild, whole sign-off and release run
-of release 1.1, with that change) and ``m5-straps.rst`` (M5 straps at half the pitch, trials
-after release 1.1, and the layout's extraction brought to sign-off's). From ``ff438a3``
+trial after that release), ``release-1.1.rst`` (the rebuild, whole sign-off and release run
+of release 1.1, with that change), ``m5-straps.rst`` (M5 straps at half the pitch, trials
+after release 1.1, and the layout's extraction brought to sign-off's) and ``release-1.2.rst``
+(the rebuild, whole sign-off and release run of release 1.2). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

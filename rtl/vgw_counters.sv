@@ -3,6 +3,7 @@ module vgw_counters
 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
   input logic [DROP_REASONS-1:0] drop_pulse,
   input logic [DROP_REASONS-1:0] drop_clear,
   output logic [DROP_REASONS-1:0][31:0] drop_count

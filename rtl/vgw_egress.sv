@@ -3,6 +3,7 @@ module vgw_egress
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic in_valid,
   input  logic in_sop,

@@ -3,6 +3,7 @@ module vgw_flood
 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
   input logic [63:0] fabric_mask,
 
   input logic [255:0] bmap_rd,
@@ -84,6 +85,7 @@ module vgw_flood
   ) u_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(rep_push),
     .push_data(push_desc),
     .pop(take),

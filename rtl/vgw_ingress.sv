@@ -7,6 +7,7 @@ module vgw_ingress
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic [BEAT_BITS-1:0] ing_data,
   input  logic ing_valid,

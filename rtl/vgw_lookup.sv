@@ -5,6 +5,7 @@ module vgw_lookup
 ) (
   input logic clk,
   input logic rst,
+  input logic scan_en,
   input config_t cfg,
 
   input logic early_valid,
@@ -553,6 +554,7 @@ module vgw_lookup
   ) u_result_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(valid10),
     .push_data(entry),
     .pop(result_pop),

@@ -3,6 +3,7 @@ module vgw_mbist
 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   // WS_MBIST held in the instruction register (wrck domain)
   input logic test_mbist,

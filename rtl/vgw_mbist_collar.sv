@@ -6,6 +6,7 @@ module vgw_mbist_collar #(
 ) (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   // sequencer command
   input logic bist_valid,

@@ -5,6 +5,7 @@ module vgw_parser
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  config_t cfg,
 
   input  logic beat_valid,

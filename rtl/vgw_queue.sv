@@ -4,6 +4,7 @@ module vgw_queue #(
 ) (
   input logic clk,
   input logic rst,
+  input logic scan_en,
   input logic push,
   input logic [WIDTH-1:0] push_data,
   input logic pop,

@@ -3,6 +3,7 @@ module vgw_realign
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic head_valid,
   input  logic head_eop,

@@ -237,6 +237,7 @@ module vgw_slice
   vgw_ingress u_ingress (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ing_data(ing_data),
     .ing_valid(ing_valid),
     .ing_ready(ing_ready),
@@ -273,6 +274,7 @@ module vgw_slice
   ) u_parser (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .cfg(cfg),
     .beat_valid(beat_valid),
     .beat_sop(beat_sop),
@@ -333,6 +335,7 @@ module vgw_slice
   vgw_realign u_realign (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .head_valid(head_valid),
     .head_eop(head_eop),
     .head_dir(head_dir),
@@ -355,6 +358,7 @@ module vgw_slice
   vgw_egress u_egress (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .in_valid(out_valid),
     .in_sop(out_sop),
     .in_eop(out_eop),
@@ -452,6 +456,7 @@ module vgw_slice
   ) u_lookup (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .cfg(cfg),
     .early_valid(early_valid),
     .early(early),
@@ -500,6 +505,7 @@ module vgw_slice
   vgw_flood u_flood (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .fabric_mask(cfg.fabric_mask),
     .bmap_rd(bmap_rd),
     .prune_valid(prune_valid),
@@ -526,6 +532,7 @@ module vgw_slice
   vgw_counters u_counters (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .drop_pulse(drop_pulse),
     .drop_clear(drop_clear),
     .drop_count(drop_count)
@@ -580,6 +587,7 @@ module vgw_slice
   vgw_table_access u_table_access (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .access_req(access_req),
     .access_table(access_table),
     .access_write(access_write),
@@ -663,6 +671,7 @@ module vgw_slice
   vgw_mbist u_mbist (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .test_mbist(memory_test),
     .bist_mode(bist_mode),
     .bist_valid(bist_valid),
@@ -680,6 +689,7 @@ module vgw_slice
   vgw_sram_2048x39 u_vni0 (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(vni0_ce),
     .we(vni0_we),
     .addr(vni0_addr),
@@ -696,6 +706,7 @@ module vgw_slice
   vgw_sram_2048x39 u_vni1 (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(vni1_ce),
     .we(vni1_we),
     .addr(vni1_addr),
@@ -712,6 +723,7 @@ module vgw_slice
   vgw_sram_256x128 u_ep0 (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(ep0_ce),
     .we(ep0_we),
     .addr(ep0_addr),
@@ -728,6 +740,7 @@ module vgw_slice
   vgw_sram_256x128 u_ep1 (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(ep1_ce),
     .we(ep1_we),
     .addr(ep1_addr),
@@ -744,6 +757,7 @@ module vgw_slice
   vgw_sram_256x128 u_attr (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(attr_ce),
     .we(attr_we),
     .addr(attr_addr),
@@ -760,6 +774,7 @@ module vgw_slice
   vgw_sram_256x256 u_bmap (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(bmap_ce),
     .we(bmap_we),
     .addr(bmap_addr),
@@ -776,6 +791,7 @@ module vgw_slice
   vgw_sram_256x64 u_nh0 (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(nh0_ce),
     .we(nh0_we),
     .addr(nh0_addr),
@@ -792,6 +808,7 @@ module vgw_slice
   vgw_sram_256x64 u_nh1 (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(nh1_ce),
     .we(nh1_we),
     .addr(nh1_addr),
@@ -808,6 +825,7 @@ module vgw_slice
   vgw_sram_64x256 u_tmpl (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_enable),
     .ce(tmpl_ce),
     .we(tmpl_we),
     .addr(tmpl_addr),

@@ -1,6 +1,7 @@
 module vgw_sram_256x256 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   // functional side
   input logic ce,
@@ -34,6 +35,7 @@ module vgw_sram_256x256 (
   ) u_collar (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .bist_valid(bist_valid),
     .bist_we(bist_we),
     .bist_addr(bist_addr),

@@ -3,6 +3,7 @@ module vgw_table_access
 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   input logic access_req,
   input logic access_table,

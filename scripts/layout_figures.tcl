@@ -196,6 +196,39 @@ switch $part {
         foreach cell [hold_cells_before $iterm] { dict set macro_hold $cell 1 }
       }
     }
+    # clock gates: the registers below each one, through the tree's buffers, and its distance from their centre
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set nets [list [[$inst findITerm GCLK] getNet]]
+      set registers 0
+      set sum_x 0.0
+      set sum_y 0.0
+      while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set sink [$iterm getInst]
+          set master [[$sink getMaster] getName]
+          if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            foreach output [$sink getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+          } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+            incr registers
+            lassign [$sink getLocation] x y
+            set sum_x [expr {$sum_x + $x / $micron}]
+            set sum_y [expr {$sum_y + $y / $micron}]
+          }
+        }
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {$registers ? hypot($x / $micron - $sum_x / $registers, $y / $micron - $sum_y / $registers) : 0.0}]
+      dict set gates [string map {\\ {}} [$inst getName]] [dict create registers $registers distance $distance]
+    }
+    dict set figures gates $gates
+
     dict set figures scan_hops $hops
     dict set figures delayed_scan_hops $delayed_hops
     dict set figures scan_hold_cells [dict size $scan_hold]
@@ -248,6 +281,41 @@ switch $part {
     }
     dict for {name clocks} $reached {
       if {[llength $clocks] != 1} { error "$name is clocked by [expr {[llength $clocks] ? [join $clocks { and }] : {no clock}}]" }
+    }
+
+    # registers behind a clock gate of their own, apart from the rest, and each gate's enable slack (setup at the
+    # slow corner; none at the fast one, where only hold is judged)
+    set gated {}
+    set free {}
+    set enables {}
+    dict for {name pin} [clock_registers clk] {
+      set arrival [clock_arrival $pin $corner]
+      if {$arrival eq ""} continue
+      set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      while {[llength $source] && [regexp {^(BUF|INV|CKINV)} [get_property [get_property $source instance] ref_name]]} {
+        set input [get_pins -of_objects [get_property $source instance] -filter "direction == input"]
+        set source [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      }
+      set gate [expr {[llength $source] ? [get_full_name [get_property $source instance]] : ""}]
+      if {[string match ICG* [expr {$gate ne "" ? [get_property [get_cells $gate] ref_name] : ""}]] \
+          && $gate ni {u_clk_gate.u_icg u_pclk_gate.u_icg}} {
+        lappend gated $arrival
+      } else {
+        lappend free $arrival
+      }
+    }
+    foreach {group arrivals} [list gated $gated free $free] {
+      if {![llength $arrivals]} continue
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      dict set figures clk_$group [dict create registers [llength $arrivals] min [tcl::mathfunc::min {*}$arrivals] \
+        max [tcl::mathfunc::max {*}$arrivals] mean $mean]
+    }
+    if {$corner eq "ss"} {
+      foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set paths [find_timing_paths -to [get_pins [get_full_name $cell]/ENA] -path_delay max]
+        dict set enables [get_full_name $cell] [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      }
+      dict set figures enable_slack $enables
     }
 
     # macros against the mean of the core clock's registers
@@ -335,6 +403,35 @@ switch $part {
       dict set clocks $clock [json::write object {*}$corners]
     }
 
+    foreach corner {ss ff} {
+      foreach group {gated free} {
+        if {![dict exists $parts $corner clk_$group]} continue
+        set values [lookup $corner clk_$group]
+        lappend lines [format "clk at %s, %s registers: %5d, latency %.1f to %.1f ps, mean %.1f ps" [string toupper $corner] \
+          $group {*}[lmap key {registers min max mean} { dict get $values $key }]]
+      }
+    }
+
+    # clock gates, each with its registers, its distance from their centre and its enable slack at SS
+    set gates [lookup layout gates]
+    set slacks [lookup ss enable_slack]
+    set gate_list {}
+    set worst ""
+    lappend lines "clock gates: [dict size $gates]; enable slack at SS is setup in $::env(SDC)"
+    foreach name [lsort -dictionary [dict keys $gates]] {
+      if {![dict exists $slacks $name]} { error "no enable slack for $name" }
+      set slack [dict get $slacks $name]
+      set registers [dict get $gates $name registers]
+      set distance [dict get $gates $name distance]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < [lindex $worst 1])} { set worst [list $name $slack] }
+      lappend lines [format "  %-44s %5d registers %6.1f um from their centre, enable slack %s" $name $registers $distance \
+        [expr {[string is double -strict $slack] ? [format "%+.1f ps" $slack] : "unconstrained"}]]
+      lappend gate_list [json::write object name [json::write string $name] registers $registers \
+        distance_um [format %.1f $distance] enable_slack_ss_ps \
+        [expr {[string is double -strict $slack] ? [format %.1f $slack] : "null"}]]
+    }
+    if {$worst ne ""} { lappend lines [format "worst enable slack at SS: %+.1f ps (%s)" [lindex $worst 1] [lindex $worst 0]] }
+
     set leads {}
     foreach corner {ss ff} {
       set macros [lookup $corner macro_lead]
@@ -376,7 +473,8 @@ switch $part {
       scan_hold_cells [figure layout scan_hold_cells] \
       macro_hold_cells [figure layout macro_hold_cells] \
       clocks [json::write object {*}$clocks] \
-      macro_lead [json::write object {*}$leads]]
+      macro_lead [json::write object {*}$leads] \
+      clock_gates [json::write array {*}$gate_list]]
     close $file
   }
 

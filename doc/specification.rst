@@ -554,16 +554,15 @@ Sizes and margins
 =================
 
 The outline follows from the synthesized netlist, and the other figures in
-this section follow from the outline and from the schedule. The cell
-counts below are the plan's estimate and serve as the worked example.
+this section follow from the outline and from the schedule. The planned
+size is the netlist that synthesis gives with the sizing parameter at its
+smallest (``OPT_BYTES`` 16): about 75,000 cells, 24,000 of them flops, and
+the nine macros. The outline was derived from it at RTL freeze, and it
+serves as the worked example below.
 
-The first synthesis counted about 73,000 to 78,000 cells, 23,000 to 25,000
-of them flops, for ``OPT_BYTES`` from 16 to 64. This is far above the
-plan's estimate of 50,000 cells and 15,000 flops. Most of the difference
-lies in the packet buffer (16 entries of 512 bits), the result queue (8
-entries of about 600 bits) and the realignment registers. These counts are
-not final, and the outline that results from them is entered here at RTL
-freeze.
+Most of the flops lie in the packet buffer (16 entries of 512 bits), the
+result queue (eight entries of about 515 bits) and the realignment
+registers. The count stays well inside the ceiling of 100,000 cells.
 
 Outline
 -------
@@ -587,18 +586,18 @@ whole numbers of standard-cell rows.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Item of the example
+   * - Item of the planned size
      - Count
      - Area each (um2)
      - Area (um2)
    * - scan flops (SDFHx1)
-     - 15,000
+     - 24,000
      - 0.3645
-     - 5,468
+     - 8,748
    * - other cells (average)
-     - 35,000
-     - 0.12
-     - 4,200
+     - 51,000
+     - 0.10
+     - 5,100
    * - macros
      - 9
      -
@@ -606,18 +605,17 @@ whole numbers of standard-cell rows.
    * - A
      -
      -
-     - 26,409
+     - 30,589
 
-The average of 0.12 um2 for other cells lies between a two-input NAND
+The average of 0.10 um2 for other cells lies between a two-input NAND
 (0.058 um2) and an AO22 or XOR2 (0.131 um2), which suits a datapath of
-multiplexers and XOR trees. For the example, A/u is 52,817 um2 and the
-formula gives 268.26 um, so S is 270.00 um. Each quarter is then 135 um on
-a side, the core of the L is 53,513 um2, and the example starts at 49.4%.
-The synthesized netlist gives a larger A and therefore a larger S.
+multiplexers and XOR trees. A/u is then 61,178 um2 and the formula gives
+288.49 um, so S is 289.44 um. Each quarter is 144.72 um on a side, the
+core of the L is 61,586 um2, and the design starts at 49.7%.
 
 The VNI pair is 40.7 um wide and 166.6 um tall. Under a north strip of
 about 19 um it reaches 185.6 - S/2 um into the south-west quarter, which
-is about 51 um in the example. With its halo it takes about 50 um of that
+is about 41 um. With its halo it takes about 50 um of that
 quarter's width there and leaves the rest of the quarter to the parser,
 buffer and realignment.
 
@@ -676,8 +674,8 @@ Pins
 
 Tracks are counted from the ASAP7 technology LEF and the platform's track
 set-up, at a pitch of 48 nm on M4 and M5 and 64 nm on M6 and M7. Pins are
-placed on every second track. The table is worked for the example outline
-(S = 270 um). A larger S adds tracks, so the shares used can only fall.
+placed on every second track. The table is worked for the outline
+(S = 289.44 um).
 
 .. list-table::
    :header-rows: 1
@@ -691,44 +689,44 @@ placed on every second track. The table is worked for the example outline
      - Pins
      - Used
    * - west (ingress)
-     - 270
+     - 289.44
      - M4, M6
-     - 5,625 + 4,218
-     - 4,921
+     - 6,030 + 4,522
+     - 5,276
      - 564
      - 11%
    * - south (egress)
-     - 270
+     - 289.44
      - M5, M7
-     - 5,625 + 4,218
-     - 4,921
+     - 6,030 + 4,522
+     - 5,276
      - 569
-     - 12%
+     - 11%
    * - north (APB, test, clocks)
-     - 135
+     - 144.72
      - M5, M7
-     - 2,812 + 2,109
-     - 2,460
+     - 3,015 + 2,261
+     - 2,638
      - 130
      - 5%
    * - east below the notch
-     - 135
+     - 144.72
      - M4, M6
-     - 2,812 + 2,109
-     - 2,460
+     - 3,015 + 2,261
+     - 2,638
      - 97
      - 4%
    * - notch, both inner edges
-     - 2 x 135
+     - 2 x 144.72
      - M4 to M7
-     - 9,842
-     - 4,920
+     - 10,552
+     - 5,276
      - 29
      - under 1%
 
 The north edge carries 85 APB pins, 8 serial test pins, 33 parallel test
 pins and 4 clock and reset pins. Even with all 564 ingress pins on the
-south-west half of the west edge, 23% of the places are used.
+south-west half of the west edge, 21% of the places are used.
 
 Latency
 -------

@@ -83,3 +83,14 @@ With 16 bytes inline, a Geneve packet with more than four words of options, and 
 encapsulation template longer than four words, takes exception 1 at full rate.
 
 Not checked here: timing of each value after placement (only 16 and 32 were placed).
+
+Planned size
+------------
+
+Until release 1.2 the specification's section Sizes and margins worked its outline formula with
+the plan's estimate of 50,000 cells and 15,000 flops (S = 270.00 um and 49.4% at the start), and
+its pin table with that outline, noting that the synthesized netlist would give a larger S. The
+outline was in fact fixed at RTL freeze from the synthesized netlist at ``OPT_BYTES`` 16, about
+75,000 cells of which 24,000 are flops, which gives S = 289.44 um and 49.7% at the floorplan. The
+specification now states that netlist as the planned size and works the formula and the pin
+table with it.

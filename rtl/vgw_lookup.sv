@@ -215,30 +215,44 @@ module vgw_lookup
   outer_t outer3;
   logic [17:0] sum_config3;
 
-  always_ff @(posedge clk) begin
-    if (early_valid) begin
-      lookup_vni0_addr <= vni_hash0;
-      lookup_vni1_addr <= vni_hash1;
-      lookup_set_addr <= early.desc.dir ? source_set : early.desc.dest[7:0];
-      packet3.desc <= early.desc;
-      packet3.geneve <= early.geneve;
-      packet3.strip_len <= early.strip_len;
-      packet3.inner_mcast <= early.inner_mcast;
-      packet3.flood <= early_flood;
-      source_address3 <= early.src_addr;
-      vni3 <= early.vni;
-      outer3 <= outer2;
-      sum_config3 <= sum_config2;
-    end
+  logic edge3_clk;
+
+  vgw_clock_gate u_edge3_gate (
+    .clk(clk),
+    .enable(early_valid),
+    .test_enable(scan_en),
+    .gclk(edge3_clk)
+  );
+
+  always_ff @(posedge edge3_clk) begin
+    lookup_vni0_addr <= vni_hash0;
+    lookup_vni1_addr <= vni_hash1;
+    lookup_set_addr <= early.desc.dir ? source_set : early.desc.dest[7:0];
+    packet3.desc <= early.desc;
+    packet3.geneve <= early.geneve;
+    packet3.strip_len <= early.strip_len;
+    packet3.inner_mcast <= early.inner_mcast;
+    packet3.flood <= early_flood;
+    source_address3 <= early.src_addr;
+    vni3 <= early.vni;
+    outer3 <= outer2;
+    sum_config3 <= sum_config2;
   end
 
   // IPv4 checksum terms of the configuration and length
   logic [18:0] sum4;
 
-  always_ff @(posedge clk) begin
-    if (valid3) begin
-      sum4 <= {1'b0, sum_config3} + {5'b0, packet3.desc.len};
-    end
+  logic edge4_clk;
+
+  vgw_clock_gate u_edge4_gate (
+    .clk(clk),
+    .enable(valid3),
+    .test_enable(scan_en),
+    .gclk(edge4_clk)
+  );
+
+  always_ff @(posedge edge4_clk) begin
+    sum4 <= {1'b0, sum_config3} + {5'b0, packet3.desc.len};
   end
 
   // edge 5: way compare and select, domain address
@@ -270,21 +284,28 @@ module vgw_lookup
   outer_t outer7;
   outer_t outer9;
 
-  always_ff @(posedge clk) begin
-    if (valid4) begin
-      lookup_domain_addr <= domain4[9:2];
-      packet5 <= packet3;
-      match5.vni_hit <= vni_match0 || vni_match1;
-      match5.src_check <= vni_row[1];
-      match5.meter_en <= vni_row[0];
-      match5.source_hit <= endpoint_match0 || endpoint_match1;
-      match5.source_way <= !endpoint_match0;
-      match5.source_set <= lookup_set_addr;
-      match5.domain <= domain4;
-      address5 <= packet3.desc.dest[8] ? ep1_rd : ep0_rd;
-      hop5 <= packet3.desc.dest[8] ? nh1_rd : nh0_rd;
-      outer5 <= outer3;
-    end
+  logic edge5_clk;
+
+  vgw_clock_gate u_edge5_gate (
+    .clk(clk),
+    .enable(valid4),
+    .test_enable(scan_en),
+    .gclk(edge5_clk)
+  );
+
+  always_ff @(posedge edge5_clk) begin
+    lookup_domain_addr <= domain4[9:2];
+    packet5 <= packet3;
+    match5.vni_hit <= vni_match0 || vni_match1;
+    match5.src_check <= vni_row[1];
+    match5.meter_en <= vni_row[0];
+    match5.source_hit <= endpoint_match0 || endpoint_match1;
+    match5.source_way <= !endpoint_match0;
+    match5.source_set <= lookup_set_addr;
+    match5.domain <= domain4;
+    address5 <= packet3.desc.dest[8] ? ep1_rd : ep0_rd;
+    hop5 <= packet3.desc.dest[8] ? nh1_rd : nh0_rd;
+    outer5 <= outer3;
   end
 
   // edge 6: checksum terms of the endpoint, meter candidate
@@ -293,16 +314,23 @@ module vgw_lookup
   logic ipv6_6;
   logic meter_candidate6;
 
-  always_ff @(posedge clk) begin
-    if (valid5) begin
-      sum6 <= {1'b0, sum4} + {5'b0, hop5.df, 14'd0};
-      address_sum6 <= {1'b0, address5[31:16]} + {1'b0, address5[15:0]};
-      ipv6_6 <= !(address5[127:48] == '0 && address5[47:32] == 16'hffff);
-      if (packet5.desc.dir) begin
-        meter_candidate6 <= match5.vni_hit && (!match5.src_check || match5.source_hit) && match5.meter_en;
-      end else begin
-        meter_candidate6 <= (packet5.flood || (!packet5.desc.dest[9] && hop5.valid)) && cfg.meter_encap;
-      end
+  logic edge6_clk;
+
+  vgw_clock_gate u_edge6_gate (
+    .clk(clk),
+    .enable(valid5),
+    .test_enable(scan_en),
+    .gclk(edge6_clk)
+  );
+
+  always_ff @(posedge edge6_clk) begin
+    sum6 <= {1'b0, sum4} + {5'b0, hop5.df, 14'd0};
+    address_sum6 <= {1'b0, address5[31:16]} + {1'b0, address5[15:0]};
+    ipv6_6 <= !(address5[127:48] == '0 && address5[47:32] == 16'hffff);
+    if (packet5.desc.dir) begin
+      meter_candidate6 <= match5.vni_hit && (!match5.src_check || match5.source_hit) && match5.meter_en;
+    end else begin
+      meter_candidate6 <= (packet5.flood || (!packet5.desc.dest[9] && hop5.valid)) && cfg.meter_encap;
     end
   end
 
@@ -327,29 +355,36 @@ module vgw_lookup
 
   assign attribute_word = attr_rd[32*match5.domain[1:0] +: 32];
 
-  always_ff @(posedge clk) begin
-    if (valid6) begin
-      lookup_tmpl_addr <= attribute_word[7:2];
-      attribute7.valid <= attribute_word[0];
-      attribute7.geneve <= attribute_word[1];
-      attribute7.vni <= attribute_word[31:8];
-      packet7 <= packet5;
-      match7 <= match5;
-      address7 <= address5;
-      hop7 <= hop5;
-      outer7 <= outer5;
-      ipv6_7 <= ipv6_6;
-      status7.malformed <= late.malformed;
-      status7.exception <= late.exception;
-      status7.entropy <= late.entropy;
-      status7.ecn <= ecn6;
-      sum7 <= sum6 + {3'b0, address_sum6};
-      base7.decap_len <= packet5.desc.len - {7'd0, packet5.strip_len};
-      base7.egress_base <= packet5.desc.len + {7'd0, header_base6};
-      base7.header_base <= header_base6;
-      base7.ip_base <= {2'b0, packet5.desc.len} + (ipv6_6 ? 16'd16 : 16'd36);
-      base7.udp_base <= {2'b0, packet5.desc.len} + 16'd16;
-    end
+  logic edge7_clk;
+
+  vgw_clock_gate u_edge7_gate (
+    .clk(clk),
+    .enable(valid6),
+    .test_enable(scan_en),
+    .gclk(edge7_clk)
+  );
+
+  always_ff @(posedge edge7_clk) begin
+    lookup_tmpl_addr <= attribute_word[7:2];
+    attribute7.valid <= attribute_word[0];
+    attribute7.geneve <= attribute_word[1];
+    attribute7.vni <= attribute_word[31:8];
+    packet7 <= packet5;
+    match7 <= match5;
+    address7 <= address5;
+    hop7 <= hop5;
+    outer7 <= outer5;
+    ipv6_7 <= ipv6_6;
+    status7.malformed <= late.malformed;
+    status7.exception <= late.exception;
+    status7.entropy <= late.entropy;
+    status7.ecn <= ecn6;
+    sum7 <= sum6 + {3'b0, address_sum6};
+    base7.decap_len <= packet5.desc.len - {7'd0, packet5.strip_len};
+    base7.egress_base <= packet5.desc.len + {7'd0, header_base6};
+    base7.header_base <= header_base6;
+    base7.ip_base <= {2'b0, packet5.desc.len} + (ipv6_6 ? 16'd16 : 16'd36);
+    base7.udp_base <= {2'b0, packet5.desc.len} + 16'd16;
   end
 
   // The request needs the parser status, which is registered at edge 6, so
@@ -400,27 +435,34 @@ module vgw_lookup
   assign opt_words8 = attribute7.geneve ? template_words8 : 4'd0;
   assign opt_bytes8 = {opt_words8, 2'b00};
 
-  always_ff @(posedge clk) begin
-    if (valid8) begin
-      packet9 <= packet7;
-      match9 <= match7;
-      address9 <= address7;
-      hop9 <= hop7;
-      outer9 <= outer7;
-      ipv6_9 <= ipv6_7;
-      attribute9 <= attribute7;
-      status9 <= status7;
-      decap_len9 <= base7.decap_len;
-      options9 <= tmpl_rd;
-      opt_words9 <= opt_words8;
-      template_exception9 <= attribute7.geneve && template_words8 > 4'(TEMPLATE_LIMIT);
-      header_len9 <= base7.header_base + {1'b0, opt_bytes8};
-      egress_len9 <= base7.egress_base + {8'd0, opt_bytes8};
-      ip_len9 <= base7.ip_base + {10'd0, opt_bytes8};
-      udp_len9 <= base7.udp_base + {10'd0, opt_bytes8};
-      // the ecn bits sit below the option bytes, so one operand carries both
-      sum9 <= sum7 + {14'b0, opt_words8, status7.ecn};
-    end
+  logic edge9_clk;
+
+  vgw_clock_gate u_edge9_gate (
+    .clk(clk),
+    .enable(valid8),
+    .test_enable(scan_en),
+    .gclk(edge9_clk)
+  );
+
+  always_ff @(posedge edge9_clk) begin
+    packet9 <= packet7;
+    match9 <= match7;
+    address9 <= address7;
+    hop9 <= hop7;
+    outer9 <= outer7;
+    ipv6_9 <= ipv6_7;
+    attribute9 <= attribute7;
+    status9 <= status7;
+    decap_len9 <= base7.decap_len;
+    options9 <= tmpl_rd;
+    opt_words9 <= opt_words8;
+    template_exception9 <= attribute7.geneve && template_words8 > 4'(TEMPLATE_LIMIT);
+    header_len9 <= base7.header_base + {1'b0, opt_bytes8};
+    egress_len9 <= base7.egress_base + {8'd0, opt_bytes8};
+    ip_len9 <= base7.ip_base + {10'd0, opt_bytes8};
+    udp_len9 <= base7.udp_base + {10'd0, opt_bytes8};
+    // the ecn bits sit below the option bytes, so one operand carries both
+    sum9 <= sum7 + {14'b0, opt_words8, status7.ecn};
   end
 
   // edge 10: checksum fold, meter response port register
@@ -432,10 +474,17 @@ module vgw_lookup
   assign fold_plain = {1'b0, sum9[15:0]} + {13'b0, sum9[19:16]};
   assign fold_plus = {1'b0, sum9[15:0]} + {13'b0, sum9[19:16]} + 17'd1;
 
-  always_ff @(posedge clk) begin
-    if (valid9) begin
-      checksum10 <= ~(fold_plain[16] ? fold_plus[15:0] : fold_plain[15:0]);
-    end
+  logic edge10_clk;
+
+  vgw_clock_gate u_edge10_gate (
+    .clk(clk),
+    .enable(valid9),
+    .test_enable(scan_en),
+    .gclk(edge10_clk)
+  );
+
+  always_ff @(posedge edge10_clk) begin
+    checksum10 <= ~(fold_plain[16] ? fold_plus[15:0] : fold_plain[15:0]);
   end
 
   logic requested8;
@@ -550,7 +599,8 @@ module vgw_lookup
 
   vgw_queue #(
     .WIDTH($bits(result_t)),
-    .DEPTH(8)
+    .DEPTH(8),
+    .HEAD_GATE(1'b1)
   ) u_result_queue (
     .clk(clk),
     .rst(rst),

@@ -108,17 +108,24 @@ module vgw_parser
 
   // The header place is decoded from the first beat a cycle ahead, which
   // leaves only field selects between the second beat and the early fields.
-  always_ff @(posedge clk) begin
-    if (first_beat) begin
-      first_eop <= beat_eop;
-      first_data <= beat_kept;
-      first_desc <= beat_desc;
-      first_l2 <= l2_next;
-      first_ethertype <= ethertype_next;
-      first_ipv4 <= ipv4_next;
-      first_ipv6 <= ipv6_next;
-      first_place <= place_next;
-    end
+  logic first_clk;
+
+  vgw_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_beat),
+    .test_enable(scan_en),
+    .gclk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_eop <= beat_eop;
+    first_data <= beat_kept;
+    first_desc <= beat_desc;
+    first_l2 <= l2_next;
+    first_ethertype <= ethertype_next;
+    first_ipv4 <= ipv4_next;
+    first_ipv6 <= ipv6_next;
+    first_place <= place_next;
   end
 
   // two-beat window, zero past the packet
@@ -329,23 +336,30 @@ module vgw_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      early.desc <= first_desc;
-      early.geneve <= geneve;
-      early.vni <= tunnel_vni;
-      if (first_ipv4) begin
-        early.src_addr <= {80'd0, 16'hFFFF, ipv4_source};
-      end else begin
-        early.src_addr <= ipv6_source;
-      end
-      if (geneve_ok) begin
-        early.strip_len <= strip_options;
-        early.inner_mcast <= multicast_options;
-      end else begin
-        early.strip_len <= strip_plain;
-        early.inner_mcast <= multicast_plain;
-      end
+  logic early_clk;
+
+  vgw_clock_gate u_early_gate (
+    .clk(clk),
+    .enable(fire),
+    .test_enable(scan_en),
+    .gclk(early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early.desc <= first_desc;
+    early.geneve <= geneve;
+    early.vni <= tunnel_vni;
+    if (first_ipv4) begin
+      early.src_addr <= {80'd0, 16'hFFFF, ipv4_source};
+    end else begin
+      early.src_addr <= ipv6_source;
+    end
+    if (geneve_ok) begin
+      early.strip_len <= strip_options;
+      early.inner_mcast <= multicast_options;
+    end else begin
+      early.strip_len <= strip_plain;
+      early.inner_mcast <= multicast_plain;
     end
   end
 
@@ -384,18 +398,31 @@ module vgw_parser
 
   outer_t outer;
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      outer.bad <= ~(first_ipv4 | first_ipv6) | (first_ipv4 & ipv4_bad) | (first_ipv6 & ipv6_bad);
-      outer.exc_ip <= exc_ip;
-      outer.udp_on <= udp_on;
-      outer.vxlan <= vxlan;
-      outer.geneve <= geneve;
-      outer.protocol_ok <= tunnel_protocol == 16'h6558;
-      outer.flags <= tunnel_flags;
-      outer.inner_base <= inner_base;
-      outer.len <= first_desc.len;
-    end
+  always_ff @(posedge early_clk) begin
+    outer.bad <= ~(first_ipv4 | first_ipv6) | (first_ipv4 & ipv4_bad) | (first_ipv6 & ipv6_bad);
+    outer.exc_ip <= exc_ip;
+    outer.udp_on <= udp_on;
+    outer.vxlan <= vxlan;
+    outer.geneve <= geneve;
+    outer.protocol_ok <= tunnel_protocol == 16'h6558;
+    outer.flags <= tunnel_flags;
+    outer.inner_base <= inner_base;
+    outer.len <= first_desc.len;
+  end
+
+  // The stages after the early fields have no load condition of their own.
+  // Each loads with the valid flag of the stage before, and what it holds
+  // between packets is never read, because late is taken only with late_valid.
+  logic walk_valid [WALK_STAGES];
+  logic [WALK_STAGES-1:1] stage_clk;
+
+  for (genvar s = 1; s < WALK_STAGES; s++) begin : gen_stage
+    vgw_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(walk_valid[s - 1]),
+      .test_enable(scan_en),
+      .gclk(stage_clk[s])
+    );
   end
 
   // tunnel and option length checks
@@ -418,7 +445,7 @@ module vgw_parser
     options_long = option_words > 6'(WORDS);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     check.bad <= outer.bad |
                  (outer_vxlan & ~outer.flags[3]) |
                  (outer_geneve_ok & ~outer.protocol_ok);
@@ -432,15 +459,19 @@ module vgw_parser
   end
 
   // inner frame against the packet length and the window
-  verdict_t verdict [2];
+  verdict_t verdict;
+  verdict_t final_verdict;
 
-  always_ff @(posedge clk) begin
-    verdict[0].bad <= check.bad | (check.parsed & ({5'd0, check.inner_end} > check.len));
-    verdict[0].exc_ip <= check.exc_ip;
-    verdict[0].exc_tunnel <= check.exc_tunnel;
-    verdict[0].exc_options <= check.options_long | (check.parsed & (check.inner_end > 9'(WINDOW_BYTES)));
-    verdict[0].walk_on <= check.walk_on;
-    verdict[1] <= verdict[0];
+  always_ff @(posedge stage_clk[2]) begin
+    verdict.bad <= check.bad | (check.parsed & ({5'd0, check.inner_end} > check.len));
+    verdict.exc_ip <= check.exc_ip;
+    verdict.exc_tunnel <= check.exc_tunnel;
+    verdict.exc_options <= check.options_long | (check.parsed & (check.inner_end > 9'(WINDOW_BYTES)));
+    verdict.walk_on <= check.walk_on;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    final_verdict <= verdict;
   end
 
   // Option walk, a quarter of the words per cycle. It runs on the raw
@@ -456,7 +487,6 @@ module vgw_parser
     logic [WORDS-1:0] next;
   } walk_t;
 
-  logic walk_valid [WALK_STAGES];
   walk_t walk [WALK_STAGES];
   logic [4:0] walk_len [WALK_STAGES][WORDS];
   logic walk_critical [WALK_STAGES][WORDS];
@@ -500,41 +530,66 @@ module vgw_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      walk[0].dir <= first_desc.dir;
-      walk[0].bad <= 1'b0;
-      walk[0].critical <= 1'b0;
-      walk[0].entropy <= entropy;
-      walk[0].inner_ip <= inner_v4 | inner_v6;
-      walk[0].inner_ecn <= ecn;
-      walk[0].words <= tunnel_flags[5:0];
-      walk[0].next <= WORDS'(1);
-      walk_len[0] <= option_len;
-      walk_critical[0] <= option_critical;
+  // stage registers, each stage on its own clock
+  walk_t walk_first;
+  logic [4:0] walk_first_len [WORDS];
+  logic walk_first_critical [WORDS];
+
+  always_ff @(posedge early_clk) begin
+    walk_first.dir <= first_desc.dir;
+    walk_first.bad <= 1'b0;
+    walk_first.critical <= 1'b0;
+    walk_first.entropy <= entropy;
+    walk_first.inner_ip <= inner_v4 | inner_v6;
+    walk_first.inner_ecn <= ecn;
+    walk_first.words <= tunnel_flags[5:0];
+    walk_first.next <= WORDS'(1);
+    walk_first_len <= option_len;
+    walk_first_critical <= option_critical;
+  end
+
+  assign walk[0] = walk_first;
+  assign walk_len[0] = walk_first_len;
+  assign walk_critical[0] = walk_first_critical;
+
+  for (genvar s = 1; s < WALK_STAGES; s++) begin : gen_walk
+    walk_t walk_stage;
+    logic [4:0] walk_stage_len [WORDS];
+    logic walk_stage_critical [WORDS];
+
+    always_ff @(posedge stage_clk[s]) begin
+      walk_stage <= walk_next[s - 1];
+      walk_stage_len <= walk_len[s - 1];
+      walk_stage_critical <= walk_critical[s - 1];
     end
-    for (int s = 1; s < WALK_STAGES; s++) begin
-      walk[s] <= walk_next[s - 1];
-      walk_len[s] <= walk_len[s - 1];
-      walk_critical[s] <= walk_critical[s - 1];
-    end
+
+    assign walk[s] = walk_stage;
+    assign walk_len[s] = walk_stage_len;
+    assign walk_critical[s] = walk_stage_critical;
   end
 
   // late information, one reason in the order ip, tunnel, options, critical
   walk_t last;
-  verdict_t final_verdict;
   logic last_bad;
   logic last_critical;
 
   assign last = walk_next[WALK_STAGES - 1];
-  assign final_verdict = verdict[1];
 
   always_comb begin
     last_bad = final_verdict.bad | (final_verdict.walk_on & last.bad);
     last_critical = final_verdict.walk_on & last.critical;
   end
 
-  always_ff @(posedge clk) begin
+  logic late_clk;
+
+  vgw_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(walk_valid[WALK_STAGES - 1]),
+    .test_enable(scan_en),
+    .gclk(late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
     late.entropy <= last.entropy;
     late.inner_ip <= last.inner_ip;
     late.inner_ecn <= last.inner_ecn;

@@ -176,15 +176,9 @@ module vgw_realign
 
   always_ff @(posedge clk) begin
     if (advance & cur_valid) begin
-      pkt_drop <= cur_drop;
-      pkt_insert <= cur_insert;
       pkt_eop <= cur_eop | (take & head_eop);
       pkt_need <= need_after + signed'({3'b000, emit});
       pkt_left <= cur_left - {8'd0, emit};
-      pkt_offset <= cur_offset;
-      pkt_hdr_len <= cur_hdr_len;
-      pkt_end_bytes <= cur_end_bytes;
-      pkt_desc <= cur_desc;
       if (emit & (cur_index != 2'd2)) begin
         pkt_index <= cur_index + 2'd1;
       end else begin
@@ -193,13 +187,47 @@ module vgw_realign
     end
   end
 
+  // Fields that are fixed for a packet load only when its result is taken.
+  // While the packet is active they would load their own value, and the lane
+  // offsets are read only with a valid step, which always follows the take.
+  logic [4:0] step_offset [LANES];
+  logic packet_clk;
+
+  vgw_clock_gate u_packet_gate (
+    .clk(clk),
+    .enable(result_pop),
+    .test_enable(scan_en),
+    .gclk(packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    pkt_drop <= cur_drop;
+    pkt_insert <= cur_insert;
+    pkt_offset <= cur_offset;
+    pkt_hdr_len <= cur_hdr_len;
+    pkt_end_bytes <= cur_end_bytes;
+    pkt_desc <= cur_desc;
+    for (int g = 0; g < LANES; g++) begin
+      step_offset[g] <= cur_offset;
+    end
+  end
+
   // header of the packet taken, held for its beats
   logic [2*BEAT_BITS-1:0] header_q;
+  logic header_load;
+  logic header_clk;
 
-  always_ff @(posedge clk) begin
-    if (result_pop & result.insert) begin
-      header_q <= header;
-    end
+  assign header_load = result_pop & result.insert;
+
+  vgw_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_load),
+    .test_enable(scan_en),
+    .gclk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_q <= header;
   end
 
   // two-beat window
@@ -240,7 +268,6 @@ module vgw_realign
   egr_desc_t step_desc;
   logic [6:0] step_hdr_count;
   logic step_hdr_beat;
-  logic [4:0] step_offset [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -266,9 +293,6 @@ module vgw_realign
       end
       step_hdr_count <= hdr_count;
       step_hdr_beat <= cur_index == 2'd1;
-      for (int g = 0; g < LANES; g++) begin
-        step_offset[g] <= cur_offset;
-      end
     end
   end
 
@@ -317,20 +341,36 @@ module vgw_realign
         r1_desc <= '0;
       end
       r1_mid <= mid_next;
-      if (step_valid) begin
-        if (step_hdr_beat) begin
-          r1_header <= header_q[BEAT_BITS +: BEAT_BITS];
-        end else begin
-          r1_header <= header_q[0 +: BEAT_BITS];
-        end
-      end
       for (int b = 0; b < BEAT_BYTES; b++) begin
         r1_hdr_mask[b] <= step_valid & (7'(b) < step_hdr_count);
         r1_end_mask[b] <= step_valid & (7'(b) < step_bytes);
       end
-      for (int g = 0; g < LANES; g++) begin
-        r1_fine[g] <= step_offset[g][1:0];
-      end
+    end
+  end
+
+  // The header and the fine offsets load on the first two beats of a packet
+  // only. Later beats have a clear header mask, and the first beat brings the
+  // packet's offsets, so what these hold then is never used.
+  logic header_beat_load;
+  logic header_beat_clk;
+
+  assign header_beat_load = advance & step_valid & (step_sop | step_hdr_beat);
+
+  vgw_clock_gate u_header_beat_gate (
+    .clk(clk),
+    .enable(header_beat_load),
+    .test_enable(scan_en),
+    .gclk(header_beat_clk)
+  );
+
+  always_ff @(posedge header_beat_clk) begin
+    if (step_hdr_beat) begin
+      r1_header <= header_q[BEAT_BITS +: BEAT_BITS];
+    end else begin
+      r1_header <= header_q[0 +: BEAT_BITS];
+    end
+    for (int g = 0; g < LANES; g++) begin
+      r1_fine[g] <= step_offset[g][1:0];
     end
   end
 

@@ -36,14 +36,21 @@ module vgw_flood
   logic [63:0] pruned9;
   logic pruned_valid7;
   logic pruned_valid8;
+  logic prune_clk;
+  logic decision_clk;
 
   assign domain_bitmap = bmap_rd[64*prune_word +: 64];
   assign port_bit = 64'd1 << prune_port;
 
-  always_ff @(posedge clk) begin
-    if (prune_valid) begin
-      pruned7 <= domain_bitmap & ~port_bit & ~(prune_decap ? fabric_mask : 64'd0);
-    end
+  vgw_clock_gate u_prune_gate (
+    .clk(clk),
+    .enable(prune_valid),
+    .test_enable(scan_en),
+    .gclk(prune_clk)
+  );
+
+  always_ff @(posedge prune_clk) begin
+    pruned7 <= domain_bitmap & ~port_bit & ~(prune_decap ? fabric_mask : 64'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -57,11 +64,16 @@ module vgw_flood
   end
 
   // held for the decision two cycles later
-  always_ff @(posedge clk) begin
-    if (pruned_valid8) begin
-      pruned9 <= pruned7;
-      flood_empty <= pruned7 == '0;
-    end
+  vgw_clock_gate u_decision_gate (
+    .clk(clk),
+    .enable(pruned_valid8),
+    .test_enable(scan_en),
+    .gclk(decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    pruned9 <= pruned7;
+    flood_empty <= pruned7 == '0;
   end
 
   // descriptor queue
@@ -71,6 +83,7 @@ module vgw_flood
   logic queued;
   logic take;
   logic skid_valid;
+  logic skid_clk;
   logic load_output;
 
   assign push_desc.bitmap = pruned9;
@@ -117,11 +130,17 @@ module vgw_flood
 
   // The skid register takes every descriptor taken from the queue. Its
   // content counts only while skid_valid is set, which happens on a take
-  // without load_output, so its enable needs no rep_ready.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      skid <= head;
-    end
+  // without load_output, so its enable needs no rep_ready and it can sit on
+  // a gated clock, unlike the port registers below.
+  vgw_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gclk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= head;
   end
 
   // port registers

@@ -39,7 +39,11 @@ module vgw_mbist
   logic [MACROS-1:0] fail_seen;
   logic [10:0] addr_pipe [LATENCY];
   logic [3:0] first_macro;
+  logic first_fail;
   logic [2:0] drain;
+  logic sequence_clk;
+  logic command_clk;
+  logic fail_clk;
 
   // instruction into the clk domain
   vgw_sync u_mode_sync (
@@ -64,23 +68,33 @@ module vgw_mbist
   assign last_op = single | phase;
   assign last_addr = &count;
 
-  always_ff @(posedge clk) begin
+  // sequencer state
+  vgw_clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(rst || start || running),
+    .test_enable(scan_en),
+    .gclk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (rst) begin
       running <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
     end else if (!bist_mode || (last_op && last_addr && element == 3'd5)) begin
       running <= 1'b0;
+    end else begin
+      running <= 1'b1;
     end
   end
 
   // one up counter, complemented as the address of a descending element
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (rst || start) begin
       element <= 3'd0;
       phase <= 1'b0;
       count <= '0;
-    end else if (running) begin
+    end else begin
       if (!last_op) begin
         phase <= 1'b1;
       end else begin
@@ -102,7 +116,18 @@ module vgw_mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The command fields and the address pipeline hold while bist_mode is low.
+  // The collars take the fields only with bist_valid, and the result register
+  // shows the address only once done, which a run reaches with bist_mode high
+  // throughout.
+  vgw_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(bist_mode),
+    .test_enable(scan_en),
+    .gclk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     bist_we <= phase || (element == 3'd0);
     bist_addr <= down ? ~count : count;
     if (phase) begin
@@ -113,7 +138,7 @@ module vgw_mbist
   end
 
   // address of the read that a fail answers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     addr_pipe[0] <= bist_addr;
     for (int i = 1; i < LATENCY; i++) begin
       addr_pipe[i] <= addr_pipe[i-1];
@@ -139,12 +164,21 @@ module vgw_mbist
   end
 
   // first failure in time
-  always_ff @(posedge clk) begin
+  assign first_fail = |fail_seen && !fail;
+
+  vgw_clock_gate u_fail_gate (
+    .clk(clk),
+    .enable(rst || start || first_fail),
+    .test_enable(scan_en),
+    .gclk(fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
     if (rst || start) begin
       fail <= 1'b0;
       fail_macro <= '0;
       fail_addr <= '0;
-    end else if (|fail_seen && !fail) begin
+    end else begin
       fail <= 1'b1;
       fail_macro <= first_macro;
       fail_addr <= addr_pipe[LATENCY-1];

@@ -27,6 +27,7 @@ module vgw_mbist_collar #(
   logic data;
   logic expect_data;
   logic read_pending;
+  logic collar_clk;
 
   // only addresses below the depth
   if (ADDR_WIDTH < BIST_ADDR_WIDTH) begin : g_range
@@ -35,8 +36,18 @@ module vgw_mbist_collar #(
     assign in_range = 1'b1;
   end
 
+  // Every register here holds while no command or compare is in flight. In
+  // that state the held values equal the reset values or are not read, since
+  // the macro ignores them with mem_ce low.
+  vgw_clock_gate u_gate (
+    .clk(clk),
+    .enable(rst || bist_valid || mem_ce || read_pending || bist_fail),
+    .test_enable(scan_en),
+    .gclk(collar_clk)
+  );
+
   // command register at the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (rst) begin
       mem_ce <= 1'b0;
     end else begin
@@ -44,7 +55,7 @@ module vgw_mbist_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     mem_we <= bist_we;
     mem_addr <= bist_addr[ADDR_WIDTH-1:0];
     data <= bist_data;
@@ -53,7 +64,7 @@ module vgw_mbist_collar #(
   assign mem_wd = {WIDTH{data}};
 
   // compare against the background
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (rst) begin
       read_pending <= 1'b0;
       bist_fail <= 1'b0;
@@ -63,7 +74,7 @@ module vgw_mbist_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     expect_data <= data;
   end
 

@@ -125,6 +125,10 @@ module vgw_table_access
   logic [10:0] index;
   logic [3:0] template_length;
   logic [255:0] row;
+  logic request_capture;
+  logic row_load;
+  logic request_clk;
+  logic row_clk;
 
   assign access_rdata = row;
 
@@ -172,6 +176,8 @@ module vgw_table_access
   logic table_we;
   logic [10:0] table_addr;
   logic [3:0] template_length_array [64];
+  logic template_write;
+  logic template_clk;
   logic [255:0] table_read;
 
   assign granted = (table_select & ~lookup_next) != '0;
@@ -254,20 +260,42 @@ module vgw_table_access
   end
 
   // request fields are stable while the request is high
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request_seen) begin
-      table_op <= access_table;
-      write_op <= access_write;
-      register_index <= access_register;
-      strobe <= access_strobe;
-      table_id <= access_table_id;
-      table_select <= MACROS'(1) << access_table_id;
-      index <= access_index;
-      template_length <= access_template_length;
+  assign request_capture = state == IDLE && request_seen;
+
+  vgw_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_capture),
+    .test_enable(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    table_op <= access_table;
+    write_op <= access_write;
+    register_index <= access_register;
+    strobe <= access_strobe;
+    table_id <= access_table_id;
+    table_select <= MACROS'(1) << access_table_id;
+    index <= access_index;
+    template_length <= access_template_length;
+  end
+
+  // write data, register read or table read
+  assign row_load = request_capture || (state == EXECUTE && !table_op && !write_op) || state == CAPTURE;
+
+  vgw_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_load),
+    .test_enable(scan_en),
+    .gclk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (state == IDLE) begin
       row <= access_table ? access_row : {224'd0, access_wdata};
-    end else if (state == EXECUTE && !table_op && !write_op) begin
+    end else if (state == EXECUTE) begin
       row <= {224'd0, register_read};
-    end else if (state == CAPTURE) begin
+    end else begin
       row <= table_read;
     end
   end
@@ -280,10 +308,17 @@ module vgw_table_access
   end
 
   // template lengths change on the edge at which the macro takes the row
-  always_ff @(posedge clk) begin
-    if (state == ISSUE && write_op && table_select[TABLE_TMPL]) begin
-      template_length_array[index[5:0]] <= template_length;
-    end
+  assign template_write = state == ISSUE && write_op && table_select[TABLE_TMPL];
+
+  vgw_clock_gate u_template_gate (
+    .clk(clk),
+    .enable(template_write),
+    .test_enable(scan_en),
+    .gclk(template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
+    template_length_array[index[5:0]] <= template_length;
   end
 
   always_ff @(posedge clk) begin
@@ -294,39 +329,206 @@ module vgw_table_access
 
   assign tmpl_length = template_length_array[lookup_tmpl_addr];
 
-  // configuration registers
+  // configuration registers, one gated clock per register word
+  logic config_write;
+  logic [15:0] src_mac_high;
+  logic [31:0] src_mac_low;
+  logic [31:0] src_ipv4;
+  logic [31:0] src_ipv6_0;
+  logic [31:0] src_ipv6_1;
+  logic [31:0] src_ipv6_2;
+  logic [31:0] src_ipv6_3;
+  logic [15:0] vxlan_port;
+  logic [15:0] geneve_port;
+  logic [31:0] fabric_mask_low;
+  logic [31:0] fabric_mask_high;
+  logic [7:0] hop_limit;
+  logic meter_encap;
+  logic src_mac_high_clk;
+  logic src_mac_low_clk;
+  logic src_ipv4_clk;
+  logic src_ipv6_0_clk;
+  logic src_ipv6_1_clk;
+  logic src_ipv6_2_clk;
+  logic src_ipv6_3_clk;
+  logic udp_ports_clk;
+  logic fabric_mask_low_clk;
+  logic fabric_mask_high_clk;
+
+  assign config_write = state == EXECUTE && !table_op && write_op;
+
+  vgw_clock_gate u_src_mac_high_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_SRC_MAC_HI)),
+    .test_enable(scan_en),
+    .gclk(src_mac_high_clk)
+  );
+
+  always_ff @(posedge src_mac_high_clk) begin
+    if (rst) begin
+      src_mac_high <= '0;
+    end else begin
+      src_mac_high <= register_merged[15:0];
+    end
+  end
+
+  vgw_clock_gate u_src_mac_low_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_SRC_MAC_LO)),
+    .test_enable(scan_en),
+    .gclk(src_mac_low_clk)
+  );
+
+  always_ff @(posedge src_mac_low_clk) begin
+    if (rst) begin
+      src_mac_low <= '0;
+    end else begin
+      src_mac_low <= register_merged;
+    end
+  end
+
+  vgw_clock_gate u_src_ipv4_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_SRC_IPV4)),
+    .test_enable(scan_en),
+    .gclk(src_ipv4_clk)
+  );
+
+  always_ff @(posedge src_ipv4_clk) begin
+    if (rst) begin
+      src_ipv4 <= '0;
+    end else begin
+      src_ipv4 <= register_merged;
+    end
+  end
+
+  vgw_clock_gate u_src_ipv6_0_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_SRC_IPV6_0)),
+    .test_enable(scan_en),
+    .gclk(src_ipv6_0_clk)
+  );
+
+  always_ff @(posedge src_ipv6_0_clk) begin
+    if (rst) begin
+      src_ipv6_0 <= '0;
+    end else begin
+      src_ipv6_0 <= register_merged;
+    end
+  end
+
+  vgw_clock_gate u_src_ipv6_1_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_SRC_IPV6_1)),
+    .test_enable(scan_en),
+    .gclk(src_ipv6_1_clk)
+  );
+
+  always_ff @(posedge src_ipv6_1_clk) begin
+    if (rst) begin
+      src_ipv6_1 <= '0;
+    end else begin
+      src_ipv6_1 <= register_merged;
+    end
+  end
+
+  vgw_clock_gate u_src_ipv6_2_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_SRC_IPV6_2)),
+    .test_enable(scan_en),
+    .gclk(src_ipv6_2_clk)
+  );
+
+  always_ff @(posedge src_ipv6_2_clk) begin
+    if (rst) begin
+      src_ipv6_2 <= '0;
+    end else begin
+      src_ipv6_2 <= register_merged;
+    end
+  end
+
+  vgw_clock_gate u_src_ipv6_3_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_SRC_IPV6_3)),
+    .test_enable(scan_en),
+    .gclk(src_ipv6_3_clk)
+  );
+
+  always_ff @(posedge src_ipv6_3_clk) begin
+    if (rst) begin
+      src_ipv6_3 <= '0;
+    end else begin
+      src_ipv6_3 <= register_merged;
+    end
+  end
+
+  vgw_clock_gate u_udp_ports_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_UDP_PORTS)),
+    .test_enable(scan_en),
+    .gclk(udp_ports_clk)
+  );
+
+  always_ff @(posedge udp_ports_clk) begin
+    if (rst) begin
+      vxlan_port <= 16'd4789;
+      geneve_port <= 16'd6081;
+    end else begin
+      vxlan_port <= register_merged[15:0];
+      geneve_port <= register_merged[31:16];
+    end
+  end
+
+  vgw_clock_gate u_fabric_mask_low_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_FABRIC_MASK_LO)),
+    .test_enable(scan_en),
+    .gclk(fabric_mask_low_clk)
+  );
+
+  always_ff @(posedge fabric_mask_low_clk) begin
+    if (rst) begin
+      fabric_mask_low <= '0;
+    end else begin
+      fabric_mask_low <= register_merged;
+    end
+  end
+
+  vgw_clock_gate u_fabric_mask_high_gate (
+    .clk(clk),
+    .enable(rst || (config_write && register_index == REG_FABRIC_MASK_HI)),
+    .test_enable(scan_en),
+    .gclk(fabric_mask_high_clk)
+  );
+
+  always_ff @(posedge fabric_mask_high_clk) begin
+    if (rst) begin
+      fabric_mask_high <= '0;
+    end else begin
+      fabric_mask_high <= register_merged;
+    end
+  end
+
+  // nine bits, too few for a gate of their own
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg.src_mac <= '0;
-      cfg.src_ipv4 <= '0;
-      cfg.src_ipv6 <= '0;
-      cfg.vxlan_port <= 16'd4789;
-      cfg.geneve_port <= 16'd6081;
-      cfg.fabric_mask <= '0;
-      cfg.hop_limit <= 8'd64;
-      cfg.meter_encap <= 1'b0;
-    end else if (state == EXECUTE && !table_op && write_op) begin
-      case (register_index)
-        REG_SRC_MAC_HI: cfg.src_mac[47:32] <= register_merged[15:0];
-        REG_SRC_MAC_LO: cfg.src_mac[31:0] <= register_merged;
-        REG_SRC_IPV4: cfg.src_ipv4 <= register_merged;
-        REG_SRC_IPV6_0: cfg.src_ipv6[127:96] <= register_merged;
-        REG_SRC_IPV6_1: cfg.src_ipv6[95:64] <= register_merged;
-        REG_SRC_IPV6_2: cfg.src_ipv6[63:32] <= register_merged;
-        REG_SRC_IPV6_3: cfg.src_ipv6[31:0] <= register_merged;
-        REG_UDP_PORTS: begin
-          cfg.vxlan_port <= register_merged[15:0];
-          cfg.geneve_port <= register_merged[31:16];
-        end
-        REG_FABRIC_MASK_LO: cfg.fabric_mask[31:0] <= register_merged;
-        REG_FABRIC_MASK_HI: cfg.fabric_mask[63:32] <= register_merged;
-        REG_TUNNEL_CTRL: begin
-          cfg.hop_limit <= register_merged[7:0];
-          cfg.meter_encap <= register_merged[8];
-        end
-        default: ;
-      endcase
+      hop_limit <= 8'd64;
+      meter_encap <= 1'b0;
+    end else if (config_write && register_index == REG_TUNNEL_CTRL) begin
+      hop_limit <= register_merged[7:0];
+      meter_encap <= register_merged[8];
     end
+  end
+
+  always_comb begin
+    cfg.src_mac = {src_mac_high, src_mac_low};
+    cfg.src_ipv4 = src_ipv4;
+    cfg.src_ipv6 = {src_ipv6_0, src_ipv6_1, src_ipv6_2, src_ipv6_3};
+    cfg.vxlan_port = vxlan_port;
+    cfg.geneve_port = geneve_port;
+    cfg.fabric_mask = {fabric_mask_high, fabric_mask_low};
+    cfg.hop_limit = hop_limit;
+    cfg.meter_encap = meter_encap;
   end
 
   // macro pins: the lookup owns a macro in the cycles it announced

@@ -60,9 +60,16 @@ signoff: all
 
 # the chains are reordered after the clock tree, so the checks read the final layout's description
 own-checks: $(VIEWS)/chains.json
-	$(MAKE) scan-shift netsim SCAN_NETLIST=$(FINAL) SCAN_DESCRIPTION=$(VIEWS)/chains.json SIM_NETLIST=$(FINAL) \
-	  SIM_CHAINS=$(VIEWS)/chains.json
+	$(MAKE) scan-shift netsim netsim-unknown-input-negative SCAN_NETLIST=$(FINAL) SCAN_DESCRIPTION=$(VIEWS)/chains.json \
+	  SIM_NETLIST=$(FINAL) SIM_CHAINS=$(VIEWS)/chains.json
 	$(MAKE) mbist-power
+
+# the unknown-input simulation must pass on SIM_NETLIST and fail on a copy with one clock gate's enable on a
+# functional input pin
+.PHONY: netsim-unknown-input-negative
+netsim-unknown-input-negative:
+	$(PYTHON) tests/netlist/rewired_gate_enable.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
+	  --build $(SIM_BUILD)/unknown_input_negative --make "$(MAKE)" --threads $(THREADS)
 
 # the memory test's power and IR drop, by sign-off's own checks over the window in which every macro is accessed;
 # the run is given by its plusargs, without the fault that the bench's memory-test run injects

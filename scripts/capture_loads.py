@@ -9,7 +9,7 @@ def net_name(expression):
     return expression.strip().lstrip("\\").strip()
 
 
-# the primitives of each cell model, with flops and latches kept apart
+# the primitives of each cell model, with flops, latches and clock gates kept apart
 def read_models(modules):
     models = {}
     for module in modules:
@@ -31,9 +31,13 @@ def read_models(modules):
             elif kind == "altos_dff_sr_0":
                 state = ("flop", terms[0], terms[3], terms[4], terms[5])
             elif kind == "altos_latch":
-                state = ("latch", terms[0], None, None, None)
+                state = ("latch", terms[0], terms[3], None, None)
             elif kind not in ("altos_dff_err", "altos_dff_sr_err", "module"):
                 sys.exit(f"cell {header.group(1)}: primitive {kind} has no three-valued model here")
+        if state is not None and "CLK" not in inputs:
+            sys.exit(f"cell {header.group(1)}: a register or latch without a CLK pin")
+        if state is not None and state[0] == "latch" and "GCLK" in outputs:
+            state = ("gate",) + state[1:]
         models[header.group(1)] = {"inputs": inputs, "outputs": outputs, "gates": gates, "state": state}
     return models
 
@@ -45,9 +49,13 @@ class Network:
         models = read_models(modules)
         self.ids = {}
         self.flops = {}
+        self.clock_gates = {}
         self.unknown = []
         self.macro_outputs = []
         gates = []
+        loads = {}
+        buffers = {}
+        clock_pins = {}
         for master, instance, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
             if master == "module":
                 continue
@@ -60,7 +68,14 @@ class Network:
                 for pin, nets in connections.items():
                     if pin == "rd_out":
                         self.macro_outputs += [self.net(net) for net in nets]
+                    else:
+                        for net in nets:
+                            loads.setdefault(self.net(net), []).append((instance, pin))
+                clock_pins[instance] = "clk"
                 continue
+            for pin in model["inputs"]:
+                for net in connections.get(pin, ()):
+                    loads.setdefault(self.net(net), []).append((instance, pin))
 
             def local(name):
                 name = re.sub(r"^delayed_", "", name)
@@ -75,16 +90,69 @@ class Network:
                 gates.append((kind, local(output), [local(name) for name in inputs]))
             state = model["state"]
             if state is None:
+                if len(model["inputs"]) == 1 and len(model["outputs"]) == 1:
+                    buffers[instance] = local(model["outputs"][0])
                 continue
+            clock_pins[instance] = "CLK"
             kind, stored, data, set_pin, reset_pin = state
             outputs = [local(name) for name in model["outputs"]]
-            if kind == "latch":
+            if kind in ("latch", "gate"):
                 self.unknown += outputs
+                if kind == "gate":
+                    self.clock_gates[instance] = {"enable": local(data), "output": local("GCLK"), "above": None}
                 continue
             self.flops[instance] = {"stored": local(stored), "data": local(data),
                                     "set": local(set_pin) if set_pin else None,
-                                    "reset": local(reset_pin) if reset_pin else None}
+                                    "reset": local(reset_pin) if reset_pin else None, "gates": []}
         self.order = self.levelize(gates)
+        self.trace_gated_clocks(loads, buffers, clock_pins)
+
+    # each flop on a gated clock gets the latch input (ENA | SE) of every clock gate above it, nearest first. A gated
+    # clock is followed through buffers and inverters to clock pins, and any other load stops the analysis.
+    def trace_gated_clocks(self, loads, buffers, clock_pins):
+        below = {}
+        for gate, entry in self.clock_gates.items():
+            below[gate] = []
+            pending = [entry["output"]]
+            seen = set(pending)
+            while pending:
+                net = pending.pop()
+                for instance, pin in loads.get(net, ()):
+                    if instance in buffers:
+                        if buffers[instance] not in seen:
+                            seen.add(buffers[instance])
+                            pending.append(buffers[instance])
+                    elif clock_pins.get(instance) == pin:
+                        below[gate].append(instance)
+                    else:
+                        sys.exit(f"the gated clock of {gate} reaches {instance}/{pin}, which is no clock pin")
+        for gate, instances in below.items():
+            for instance in instances:
+                if instance in self.clock_gates:
+                    above = self.clock_gates[instance]["above"]
+                    if above is not None:
+                        sys.exit(f"clock gate {instance} is below both {gate} and {above}")
+                    self.clock_gates[instance]["above"] = gate
+        for gate, instances in below.items():
+            for instance in instances:
+                if instance not in self.flops:
+                    continue
+                if self.flops[instance]["gates"]:
+                    sys.exit(f"flop {instance} is on the gated clocks of two clock gates")
+                above = gate
+                while above is not None:
+                    self.flops[instance]["gates"].append(self.clock_gates[above]["enable"])
+                    above = self.clock_gates[above]["above"]
+        self.gated = {gate: [instance for instance in instances if instance in self.flops]
+                      for gate, instances in below.items()}
+
+    # the flops that a clock gate clocks, also through the gates below it
+    def flops_below(self, gate):
+        names = list(self.gated[gate])
+        for other, entry in self.clock_gates.items():
+            if entry["above"] == gate:
+                names += self.flops_below(other)
+        return names
 
     def net(self, name):
         if name not in self.ids:
@@ -178,10 +246,23 @@ class Network:
             zero[output] = low
         return one, zero
 
-    # the state a flop stores at the next edge, with its asynchronous set and reset
+    # the state a flop stores at the next edge, with its clock gates and its asynchronous set and reset. A gate
+    # whose latch holds X gives an edge from 0 to X, on which the flop keeps its state only where the data equals it.
+    # The simulator also turns the flop to X where its data changes while the gated clock stays X, so it can show
+    # more X than this, never less.
     def next_state(self, flop, one, zero):
         data_one = one[flop["data"]]
         data_zero = zero[flop["data"]]
+        if flop["gates"]:
+            enable_one = one[flop["gates"][0]]
+            enable_zero = 0
+            for net in flop["gates"]:
+                enable_one &= one[net]
+                enable_zero |= zero[net]
+            stored_one = one[flop["stored"]]
+            stored_zero = zero[flop["stored"]]
+            data_one, data_zero = ((enable_one & data_one) | (enable_zero & stored_one) | (data_one & stored_one),
+                                   (enable_one & data_zero) | (enable_zero & stored_zero) | (data_zero & stored_zero))
         if flop["set"] is None:
             return data_one, data_zero
         set_one, set_zero = one[flop["set"]], zero[flop["set"]]
@@ -191,7 +272,8 @@ class Network:
 
 
 # chain loads under which an unknown input pin reaches a cell outside the input boundary cells at the capture,
-# each as the QN of every chain cell with the cells that it reaches, and the unscanned registers left unknown
+# each as the QN of every chain cell with the cells that it reaches, the unscanned registers left unknown, and how
+# each clock gate is enabled at the capture with known inputs
 def derive_loads(network, ports, functional_inputs, chain_cells, code, capture, lanes=2048, rounds=4, seed=1):
     chain_names = [name for name, _ in chain_cells]
     chain_set = set(chain_names)
@@ -210,8 +292,9 @@ def derive_loads(network, ports, functional_inputs, chain_cells, code, capture, 
                 sources[net] = (full if value else 0, 0 if value else full)
 
     def state_nets(names):
-        return [network.flops[name][pin] for name in names for pin in ("data", "set", "reset")
+        nets = [network.flops[name][pin] for name in names for pin in ("data", "set", "reset")
                 if network.flops[name][pin] is not None]
+        return nets + [net for name in names for net in network.flops[name]["gates"]]
 
     # reset and instruction load as the bench applies them, one edge a step on every unscanned register, with the
     # chain cells unknown
@@ -238,7 +321,9 @@ def derive_loads(network, ports, functional_inputs, chain_cells, code, capture, 
     reached_nets = network.fanout([port(name) for name in functional_inputs if port(name) is not None])
     candidates = [name for name, allowed in chain_cells
                   if not allowed and any(net in reached_nets for net in state_nets([name]))]
-    gates = network.cone(state_nets(candidates))
+    enables = {gate: entry["enable"] for gate, entry in network.clock_gates.items()}
+    gates = network.cone(state_nets(candidates) + list(enables.values()))
+    gate_states = {}
     reached = {}
     chosen = []
     for attempt in range(rounds):
@@ -261,6 +346,12 @@ def derive_loads(network, ports, functional_inputs, chain_cells, code, capture, 
                 known[port(name)] = (value, full & ~value)
         one_x, zero_x = network.evaluate(unknown, lanes, gates)
         one_k, zero_k = network.evaluate(known, lanes, gates)
+        for gate, net in enables.items():
+            if one_k[net] | zero_k[net] != full:
+                gate_states[gate] = "unknown"
+            elif gate_states.get(gate) != "unknown":
+                state = "enabled" if one_k[net] == full else "disabled" if zero_k[net] == full else "set by the load"
+                gate_states[gate] = state if gate_states.get(gate, state) == state else "set by the load"
         found = 0
         for name in candidates:
             data_x = network.next_state(network.flops[name], one_x, zero_x)
@@ -285,4 +376,4 @@ def derive_loads(network, ports, functional_inputs, chain_cells, code, capture, 
             pending = {name: mask for name, mask in pending.items() if not mask >> lane & 1}
         if found == 0:
             break
-    return chosen, unknown_registers
+    return chosen, unknown_registers, gate_states

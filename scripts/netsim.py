@@ -192,12 +192,20 @@ if args.bench == "unknown_input":
                         pending.append(driven)
         return reached, outputs
 
+    # an input pin that reaches the enable of a clock gate reaches every register on its gated clock
+    network = capture_loads.Network(text, modules)
     captured = {}
+    clocked = {}
+    gate_pins = {}
     elsewhere = {}
     for port in functional_inputs:
         for instance, pin in cone(port)[0]:
             if pin == "D" and registers[instance][0].startswith(("SDFH", "DFF")):
                 captured.setdefault(instance, set()).add(port)
+            elif instance in network.clock_gates and pin in ("ENA", "SE"):
+                gate_pins.setdefault(instance, set()).add(port)
+                for name in network.flops_below(instance):
+                    clocked.setdefault(name, set()).add(port)
             else:
                 elsewhere.setdefault(f"{instance}/{pin}", set()).add(port)
 
@@ -234,7 +242,7 @@ if args.bench == "unknown_input":
                     allowed = direction == "input"
                 parallel = int(cell["inverted"])
                 rows.append((chain["chain"], len(rows) - offsets[-1], allowed, parallel, parallel ^ serial_parity,
-                             name, sorted(pins)))
+                             name, sorted(pins | clocked.get(name, set()))))
         lengths.append(len(rows) - offsets[-1])
         if lengths[-1] != chain["length"]:
             sys.exit(f"chain {chain['chain']}: {lengths[-1]} registers, the description gives {chain['length']}")
@@ -265,27 +273,40 @@ if args.bench == "unknown_input":
     # which input pins reach which other cells, as the structure allows
     reached = {}
     for _, _, allowed, _, _, name, pins in rows:
-        for pin in [] if allowed else pins:
+        for pin in [] if allowed else captured.get(name, ()):
             reached.setdefault(re.sub(r"\[\d+\]$", "", pin), set()).add(name)
     print(f"unknown_input: {len(rows)} chain cells, {counts['input']} input and {counts['output']} output boundary "
           f"cells, {len(macros_found)} macros")
+    below = {gate: len(network.flops_below(gate)) for gate in network.clock_gates}
+    nested = sum(1 for entry in network.clock_gates.values() if entry["above"])
+    print(f"unknown_input: {len(below)} clock gates, {sum(len(names) for names in network.gated.values())} registers "
+          f"on gated clocks, {nested} gates on another's clock")
     for pin, names in sorted(reached.items(), key=lambda item: -len(item[1])):
         listed = f" ({', '.join(sorted(names))})" if len(names) <= 3 else ""
         print(f"unknown_input: {pin} reaches the D of {len(names)} chain cells outside the input boundary cells{listed}")
+    for gate, pins in sorted(gate_pins.items()):
+        shown = ", ".join(sorted(pins)[:3]) + (" ..." if len(pins) > 3 else "")
+        verb = "reaches" if len(pins) == 1 else "reach"
+        print(f"unknown_input: {shown} {verb} the enable of clock gate {gate}, which clocks {below[gate]} registers")
     for place, pins in sorted(elsewhere.items()):
         print(f"unknown_input: {','.join(sorted(pins))} reaches {place}")
 
     # loads that let an unknown input reach the cells above, found by evaluating the netlist in three values on
     # random loads; an instruction with none gets one random load
-    network = capture_loads.Network(text, modules)
     index_of = {row[5]: index for index, row in enumerate(rows)}
     structural = {name for _, _, allowed, _, _, name, pins in rows if pins and not allowed}
     opcodes = {entry["instruction"]: int(entry["opcode"], 2) for entry in description["instructions"]}
     generator = random.Random(1)
     load_lines = []
     for instruction, capture in (("WP_INTEST", {}), ("WS_INTEST_SCAN", {"capturewr": 1})):
-        chosen, unknown_registers = capture_loads.derive_loads(
+        chosen, unknown_registers, gate_states = capture_loads.derive_loads(
             network, ports, functional_inputs, [(row[5], row[2]) for row in rows], opcodes[instruction], capture)
+        states = {state: sorted(gate for gate in gate_states if gate_states[gate] == state)
+                  for state in ("enabled", "set by the load", "disabled", "unknown")}
+        unknown_gates = states["unknown"]
+        listed = f" ({', '.join(unknown_gates[:3])}{' ...' if len(unknown_gates) > 3 else ''})" if unknown_gates else ""
+        print(f"unknown_input: {instruction}: clock gates at the capture with known inputs, "
+              + ", ".join(f"{len(names)} {state}" for state, names in states.items()) + listed)
         if unknown_registers:
             print(f"unknown_input: {instruction}: {len(unknown_registers)} unscanned registers unknown at the capture, "
                   f"{', '.join(unknown_registers[:3])}{' ...' if len(unknown_registers) > 3 else ''}")

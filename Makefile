@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/vgw_slice.toml
 PYTHON ?= python3
 
 .PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks mbist-power clean bumps bumps-check \
-  handoff handoff-read
+  handoff handoff-read clock-gates
 
 all: layout images views
 
@@ -40,6 +40,11 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
+# every clock gate under the bench's workload and memory-test runs on the RTL, after a copy with one gate's test
+# enable inverted has failed
+clock-gates:
+	$(PYTHON) tests/clock_gates/clock_gates.py --build build/clock_gates --threads $(THREADS)
+
 # supply feed points of the bumps, from the floorplan; the committed file must match
 bumps: build/vgw_slice/floorplan.odb scripts/bumps.py
 	$(PYTHON) scripts/bumps.py --def build/vgw_slice/floorplan.def --out signoff/bumps.toml
@@ -49,7 +54,7 @@ bumps-check: build/vgw_slice/floorplan.odb scripts/bumps.py
 	diff signoff/bumps.toml build/vgw_slice/bumps.toml
 
 # what CI runs on every landing
-ci: tools-check model-test cases-check bench mutants flow-ci bumps-check
+ci: tools-check model-test cases-check bench mutants clock-gates flow-ci bumps-check
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks on the final netlist
 FINAL = build/vgw_slice/layout/final.v

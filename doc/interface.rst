@@ -560,7 +560,8 @@ output registers in the same cycle, the receiver may lower ready in any
 cycle, and no beat or descriptor is lost or repeated. ``egr_valid`` may be
 low between the beats of a packet. Descriptors leave in the order of their
 packets. Egress beats and descriptors are independent streams, and neither
-waits for the other.
+waits for the other. While ``egr_valid`` or ``rep_valid`` is low, the other outputs
+of that port carry no defined value, and the receiver must not use them.
 
 When the slice is idle, egress is ready and the first two beats of a
 packet come without a gap, its first beat is in the egress register 15

@@ -163,6 +163,92 @@ checked at SS (0.63 V, 100 C, maximum RC) and hold at SS and at FF (minimum
 RC), each with 5% on-chip variation. Power is taken at TT. SLVT cells make
 up no more than a quarter of the cells.
 
+Clock gating
+------------
+
+Registers that load rarely sit behind clock gates, because a flop on
+``clk`` draws most of its power at its clock pin whether it loads or not.
+Every gate is a ``vgw_clock_gate`` (the kit's integrated gate, a latch that
+is open while the clock is low followed by an AND). Its enable is the
+registers' own load condition in the RTL: a stage's valid flag, a queue
+entry's write, a configuration write or the memory test's own state. It is
+never a new comparison of data. A register with a synchronous reset has the
+reset in its enable. The registers behind a gate have no hold multiplexer,
+so the gate alone decides whether they load, and a capture in internal test
+exercises the enable logic.
+
+The test enable of every gate is the scan enable, so a gate is open while
+the chains shift (``wpc_shift`` in the parallel instructions, ``shiftwr``
+in the serial ones). In capture, in the memory test and in functional mode
+the enable acts. The gates below the roots of the ``clk`` tree are all in
+``clk``, their enables come from ``clk`` registers through logic, and none
+takes a pin directly, so they add no crossing.
+
+Three rules decide which registers are gated. An enable must serve at least
+16 register bits, one gate or several, so that each branch of the tree pays
+for its gate and its buffers. It must be off in most cycles of the
+workload, as measured in ``runs/clock-gating-activity.rst``; registers that
+load on every beat stay on the free clock. Registers whose load is reached
+from ``egr_ready`` or ``rep_ready`` without a register in between (the
+egress output and skid registers and the replication output registers) stay
+on the free clock, because the gate sees the clock earlier than its
+registers and those pins already have the design's tightest budgets. The
+port registers stay on the free clock too, so that their arrival stays
+within the port budgets' skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Module
+     - Gates
+     - Registers
+     - Enables
+   * - ``vgw_packet_buffer``
+     - 16
+     - 8,224
+     - write of the entry
+   * - ``vgw_lookup``
+     - 15
+     - 5,805
+     - write of each of the result queue's seven stored entries, arrival
+       of an entry at the queue head, valid flag of the stage before each
+       of the registered edges 3 to 7, 9 and 10
+   * - ``vgw_realign``
+     - 3
+     - 1,659
+     - result taken with a header to insert, result taken, first two
+       beats of a packet in the step stage
+   * - ``vgw_parser``
+     - 6
+     - 998
+     - first beat taken, early fields complete, valid flag of each option
+       walk stage and of the late results
+   * - ``vgw_flood``
+     - 10
+     - 889
+     - write of each of the replication queue's seven stored entries,
+       valid flags of the pruning and decision stages, descriptor taken
+       into the skid register
+   * - ``vgw_table_access``
+     - 13
+     - 855
+     - access captured, row loaded, template length written, write of
+       each configuration word
+   * - ``vgw_counters``
+     - 7
+     - 224
+     - drop pulse or clear of each counter
+   * - ``vgw_mbist``, collars
+     - 12
+     - 219
+     - sequencer running, command valid, first failure recorded, collar
+       access
+
+That is 82 gates over 18,873 of the 23,990 registers. The tree builder
+builds each gated branch below its gate, which the placer puts among its
+registers, and balances it against the free registers.
+
 Table and configuration handshake
 ---------------------------------
 

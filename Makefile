@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/vgw_slice.toml
 PYTHON ?= python3
 
 .PHONY: all ci model-test cases cases-check bench mutants lock signoff own-checks mbist-power clean bumps bumps-check \
-  handoff handoff-read clock-gates
+  handoff handoff-read clock-gates mbist-macros
 
 all: layout images views
 
@@ -44,6 +44,11 @@ mutants:
 # enable inverted has failed
 clock-gates:
 	$(PYTHON) tests/clock_gates/clock_gates.py --build build/clock_gates --threads $(THREADS)
+
+# the memory test on the RTL with a stuck bit in each macro in turn, which it must name with its address, after a
+# copy whose u_nh1 collar never compares has failed the u_nh1 run
+mbist-macros:
+	$(PYTHON) tests/netlist/mbist_macros.py --build build/mbist_macros --make "$(MAKE)" --threads $(THREADS)
 
 # supply feed points of the bumps, from the floorplan; the committed file must match
 bumps: build/vgw_slice/floorplan.odb scripts/bumps.py

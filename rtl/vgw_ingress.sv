@@ -117,13 +117,13 @@ module vgw_ingress
     end
   end
 
-  no_beat_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_beat_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     beats_used <= 5'(BUFFER_BEATS));
 
-  no_result_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_result_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     results_used <= 4'(RESULT_CREDITS));
 
-  no_replication_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_replication_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     replications_used <= 4'(REPLICATION_CREDITS));
 
 endmodule

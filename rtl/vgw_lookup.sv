@@ -630,8 +630,8 @@ module vgw_lookup
   end
 
   // schedule checks
-  assert property (@(posedge clk) disable iff (rst) early_valid |=> !early_valid);
-  assert property (@(posedge clk) disable iff (rst) late_valid == valid6);
-  assert property (@(posedge clk) disable iff (rst) mtr_req_valid |=> !mtr_req_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) early_valid |=> !early_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) late_valid == valid6);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) mtr_req_valid |=> !mtr_req_valid);
 
 endmodule

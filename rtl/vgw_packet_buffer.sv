@@ -83,10 +83,10 @@ module vgw_packet_buffer
   assign head_eop = head_entry[BEAT_BITS+1];
   assign head_dir = head_entry[BEAT_BITS+2];
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(wr_valid & |(filled & write_ptr)));
 
-  no_underflow : assert property (@(posedge clk) disable iff (rst)
+  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pop & ~head_valid));
 
 endmodule

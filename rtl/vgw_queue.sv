@@ -125,7 +125,8 @@ module vgw_queue #(
   end
 
   // credits keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (rst) !(store_push && !store_pop && stored == (POINTER_BITS + 1)'(STORE)));
-  assert property (@(posedge clk) disable iff (rst) !(pop && !not_empty));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(store_push && !store_pop && stored == (POINTER_BITS + 1)'(STORE)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && !not_empty));
 
 endmodule

@@ -408,7 +408,7 @@ module vgw_realign
   end
 
   // a packet never waits for a beat beyond its end
-  window_reached : assert property (@(posedge clk) disable iff (rst)
+  window_reached : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cur_valid & ~cur_drop & cur_eop & (cur_need > 4'sd1)));
 
 endmodule

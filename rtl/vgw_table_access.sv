@@ -578,8 +578,8 @@ module vgw_table_access
   assign tmpl_wd = row;
 
   // slot checks
-  assert property (@(posedge clk) disable iff (rst) (lookup_ce & table_ce) == '0);
-  assert property (@(posedge clk) disable iff (rst) table_waiting |=> !table_waiting);
-  assert property (@(posedge clk) disable iff (rst) state == EXECUTE && table_op |-> table_select != '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (lookup_ce & table_ce) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) table_waiting |=> !table_waiting);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) state == EXECUTE && table_op |-> table_select != '0);
 
 endmodule

@@ -174,11 +174,16 @@ $(LAYOUT)/final.odb: $(STAMPS)/finish.sum
 	  || { rm -f $@; tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E "^finish:" $(LOGS)/finish.log
 
+# the stream carries the committer date of the commit being built, not the time of the merge, so that a rebuild of
+# the same commit gives the same bytes
+GDS_DATE ?= $(shell git log -1 --format=%ct 2>/dev/null)
 gds: $(LAYOUT)/final.gds
 INPUTS_gds = $(LAYOUT)/final.odb flow/merge_gds.py
+SETTINGS_gds = GDS_DATE=$(GDS_DATE)
 $(STAMPS)/gds.sum: $(INPUTS_gds)
 $(LAYOUT)/final.gds: $(STAMPS)/gds.sum
-	$(PYTHON) flow/merge_gds.py --def $(LAYOUT)/final.def --gds $@ > $(LOGS)/gds.log 2>&1 \
+	@[ -n "$(GDS_DATE)" ] || { echo "gds: no committer date, the GDS needs a git checkout or GDS_DATE"; exit 1; }
+	$(PYTHON) flow/merge_gds.py --def $(LAYOUT)/final.def --gds $@ --date $(GDS_DATE) > $(LOGS)/gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -3 $(LOGS)/gds.log
 
@@ -222,6 +227,31 @@ netsim-four-state:
 netsim-unknown-input:
 	@$(NETSIM_PREPARE) --bench unknown_input --out $(SIM_BUILD)/unknown_input
 	@$(call netsim_run,unknown_input,unknown_input)
+
+# every run of the testbench on the RTL in four states, with behavioural stand-ins for the kit cells that the RTL
+# instantiates. A run passes only if the bench passes and the simulator reports no failed assertion and no error.
+FOUR_STATE_RTL ?= $(FLOW_BUILD)/four_state_rtl
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+.PHONY: four-state-rtl
+
+four-state-rtl:
+	@mkdir -p $(FOUR_STATE_RTL)
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(FOUR_STATE_RTL)/runs.txt
+	@grep -q . $(FOUR_STATE_RTL)/runs.txt || { echo "four-state-rtl: design.json lists no bench runs"; exit 1; }
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -n 's/^+test=\([a-z_]*\).*/\1/p'); \
+	  [ -n "$$name" ] || { failed=1; echo "no test named in '$$plusargs'"; continue; }; \
+	  log=$(FOUR_STATE_RTL)/$$name.log; \
+	  $(POPPY_SIM) -f tests/four_state_rtl/sources.f $(RTL_FILES) $(BENCH_FILES) --top vgw_slice_tb $$plusargs \
+	    > $$log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "^ERROR:" $$log; then \
+	    echo "$$name: PASS"; \
+	  else \
+	    failed=1; echo "$$name: FAIL (exit $$status, $$(grep -c "^ERROR:" $$log) errors), log in $$log"; \
+	    grep -E -A1 "^ERROR:|^BENCH FAIL" $$log | head -4; \
+	  fi; \
+	done < $(FOUR_STATE_RTL)/runs.txt; \
+	[ $$failed -eq 0 ]
 
 # the chain and instruction description from the stitched layout, and the shift simulation through every chain
 SCAN_BUILD ?= $(FLOW_BUILD)/scan

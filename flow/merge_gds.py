@@ -1,6 +1,9 @@
 import argparse
+import datetime
+import mmap
 import os
 import re
+import struct
 import sys
 
 import klayout.db as db
@@ -15,7 +18,10 @@ EMPTY = re.compile(r"fakeram.*")
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
+parser.add_argument("--date", type=int, required=True,
+                    help="seconds since 1970 (UTC), written as the date of the library and of every structure")
 arguments = parser.parse_args()
+date = datetime.datetime.fromtimestamp(arguments.date, datetime.timezone.utc)
 
 # the DEF through the technology's own reader settings, with every LEF given by its full path, since the .lyt
 # names them relative to a folder that is not this one
@@ -66,4 +72,32 @@ if missing:
 
 layout.write(arguments.gds)
 print(f"cells from the libraries: {replaced}; empty, as allowed: {' '.join(sorted(empty))}")
+
+# the writer stamps the library and each structure with the time of writing, so a rebuild of the same layout would
+# differ. Both dates of every BGNLIB and BGNSTR record are set to the given one instead.
+BGNLIB = 0x0102
+BGNSTR = 0x0502
+ENDLIB = 0x0400
+fields = struct.pack(">6h", date.year, date.month, date.day, date.hour, date.minute, date.second) * 2
+libraries = 0
+structures = 0
+with open(arguments.gds, "r+b") as stream, mmap.mmap(stream.fileno(), 0) as data:
+    position = 0
+    kind = None
+    while position + 4 <= len(data) and kind != ENDLIB:
+        length, kind = struct.unpack_from(">HH", data, position)
+        if length < 4 or position + length > len(data):
+            sys.exit(f"{arguments.gds}: bad record length {length} at byte {position}")
+        if kind in (BGNLIB, BGNSTR):
+            if length != 4 + len(fields):
+                sys.exit(f"{arguments.gds}: date record of {length} bytes at byte {position}")
+            data[position + 4:position + length] = fields
+            libraries += kind == BGNLIB
+            structures += kind == BGNSTR
+        position += length
+written = sum(not (cell.is_ghost_cell() and cell.is_empty()) for cell in layout.each_cell())
+if kind != ENDLIB or libraries != 1 or structures != written:
+    sys.exit(f"{arguments.gds}: {libraries} libraries and {structures} structures dated, for {written} cells written, "
+             f"{'with' if kind == ENDLIB else 'without'} the end of the library")
+print(f"dated the library and {structures} structures {date.strftime('%Y-%m-%d %H:%M:%S')} UTC")
 print(f"wrote {arguments.gds}")

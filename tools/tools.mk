@@ -174,15 +174,16 @@ $(LAYOUT)/final.odb: $(STAMPS)/finish.sum
 	  || { rm -f $@; tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E "^finish:" $(LOGS)/finish.log
 
-# the stream carries the committer date of the commit being built, not the time of the merge, so that a rebuild of
-# the same commit gives the same bytes
-GDS_DATE ?= $(shell git log -1 --format=%ct 2>/dev/null)
+# the stream carries the committer date of the last commit that changed the layout's sources, not the time of the
+# merge, so that a rebuild of the same sources gives the same bytes, whatever documents were committed since
+GDS_DATE ?= $(shell git log -1 --format=%ct -- rtl constraints flow design.json tools/tools.mk tools/synth.tcl \
+  tools/laypnr_stage.tcl 2>/dev/null)
 gds: $(LAYOUT)/final.gds
 INPUTS_gds = $(LAYOUT)/final.odb flow/merge_gds.py
 SETTINGS_gds = GDS_DATE=$(GDS_DATE)
 $(STAMPS)/gds.sum: $(INPUTS_gds)
 $(LAYOUT)/final.gds: $(STAMPS)/gds.sum
-	@[ -n "$(GDS_DATE)" ] || { echo "gds: no committer date, the GDS needs a git checkout or GDS_DATE"; exit 1; }
+	@[ -n "$(GDS_DATE)" ] || { echo "gds: no date of the layout sources, the GDS needs a git checkout or GDS_DATE"; exit 1; }
 	$(PYTHON) flow/merge_gds.py --def $(LAYOUT)/final.def --gds $@ --date $(GDS_DATE) > $(LOGS)/gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -3 $(LOGS)/gds.log

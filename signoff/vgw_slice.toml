@@ -125,5 +125,5 @@ reason = "chain 14 ends on a pclk staging register, so that chain 15 begins on i
 
 # registers that synthesis joins
 [[retimed]]
-registers = ["u_parser.walk*"]
+registers = ["u_parser.walk*", "u_parser.gen_walk*"]
 reason = "synthesis joins option-walk registers that hold equal values from reset on, which the register-by-register comparison with the RTL cannot pair; the equivalence proof of the placed netlist against the RTL covers them"

@@ -9,7 +9,8 @@ could show with a failing case. Each case was confirmed with the plan's own
 figures before the plan was changed, and no requirement was relaxed. Cases
 R1 to R9 come from that review, and S1 to S6 from a second review of the
 changed plan. S4 to S6 were read in the frozen RTL, and their fixes are RTL
-changes after freeze.
+changes after freeze. G1 to G3 come from a review of the clock gating that
+release 1.3 adds to cut the workload's power.
 
 The review confirmed these parts of the plan: the macro area of 16,741 um2
 against the LEF views, the row layouts, the pins of each edge against its
@@ -224,3 +225,48 @@ routed layout.
        packets 8, 9 and 133 to 150, beyond it in packets 10, 155 and 156,
        and with a drop reason in packets 146 to 154 (counted from 0 in the
        case file). The model's unit test of an early stop in a short packet.
+   * - G1
+     - Release 1.2 drew 99.7 mW in the workload's full-rate window, of
+       which the 23,990 flops took 27.4 mW, 25.5 mW of it internal power at
+       the clock pin, while only the 16 packet-buffer entries had gates.
+       9,741 registers toggled in under 1% of the window's cycles and drew
+       12.4 mW, so the power went mostly to clocking registers that did not
+       load.
+     - medium
+     - 66 more gates, each on the load condition that the RTL already had
+       (a stage's valid flag, a queue entry's write, a configuration write,
+       the memory test's state), chosen from the measured share of cycles
+       in which each register group's enable is on.
+     - The activity table of release 1.2 (``runs/clock-gating-activity.rst``),
+       the clock-gate behaviour test (every gate passes exactly the edges
+       its enable asks for in the workload and memory-test runs, and a copy
+       with one test enable inverted fails), and sign-off's power check on
+       the gated layout.
+   * - G2
+     - The unknown-input capture simulation followed data, set and reset
+       nets and took latch outputs as unknown, so its load analysis could
+       not see a clock gate whose enable is fed from a functional pin in
+       internal test. With ``ing_valid`` on the enable of one packet-buffer
+       gate, all 514 registers below it capture an unknown, and the loads
+       that the analysis chose aimed at none of them.
+     - medium
+     - The analysis follows each gate's output to its flops, counts the
+       gate's enable and test enable in their state cones and evaluates the
+       gate's latch at the capture.
+     - The unknown-input simulation of the final netlist, and its negative
+       test, which must pass on the netlist and fail on a copy with one
+       gate's enable moved onto ``ing_valid`` ahead of its boundary cell.
+   * - G3
+     - A gate sees the clock at the top of its branch, earlier than its
+       registers, so an enable taken from ``egr_ready`` or ``rep_ready``
+       would lose that lead from the ready pins' budgets, which hold the
+       design's worst setup path. The largest candidate, the egress skid
+       register (567 flops, about 1.0 mW of the activity table's saving),
+       loads on ``egr_ready``.
+     - medium
+     - No register whose load is reached from a ready pin without a register
+       in between is gated, and neither are the port registers. The enable
+       slack of every gate at SS is reported with the layout's figures.
+     - ``make layout-figures`` (each gate's registers, its distance from them
+       and its enable slack at SS in the functional mode), and sign-off's
+       timing and port-skew checks.

@@ -954,15 +954,28 @@ The memory-test run injects one stuck bit through the macro models (bit 17
 of ``u_vni1`` address 1365 held at 0), and the bench expects the finished
 test to report that macro and address.
 
-Three mutants of sign-off's draw survive, and no test at the ports can tell
-them from the design within this specification.
+Sign-off draws its mutants from the RTL, so the draw changed with the clock
+gates. Four mutants of the draw on the gated RTL survive the testbench. The
+project's own tests catch two of them, and the other two cannot be told
+from the design at the ports within this specification. A third mutant of
+that kind, drawn for release 1.2, is kept in the table.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 64
 
    * - Mutant
-     - Why no port test sees it
+     - Why the testbench does not see it, and what does
+   * - test enable of ``u_lookup.u_edge4_gate`` inverted
+     - The gate is then open in every functional cycle, so ``sum4`` loads
+       in every cycle, and it is read only at the next stage's valid edge.
+       ``make clock-gates`` requires every gate to pass exactly the edges
+       that its enable asks for in the workload and memory-test runs, and
+       fails on this mutant.
+   * - ``~mem_we`` held at 0 in the read flag of the ``u_nh1`` collar
+     - That collar then never compares, and the testbench's stuck bit is
+       in ``u_vni1``. ``make mbist-macros`` runs the memory test with a
+       stuck bit in each of the nine macros, and fails on this mutant.
    * - ``u_mbist.drain[2]`` stuck at 1
      - ``done`` rises four cycles earlier after the last read. A failure
        could arrive after it only from the last three reads of the last
@@ -972,7 +985,8 @@ them from the design within this specification.
      - ``mtr_req_len`` then loads in every cycle, but it holds the same
        value in every cycle in which ``mtr_req_valid`` is high, and the
        field is defined only with the valid.
-   * - ``u_table_access`` strobe capture condition inverted
+   * - ``u_table_access`` strobe capture condition inverted (release 1.2's
+       draw)
      - The strobe is then captured one ``clk`` edge earlier. It can differ
        only if ``access_strobe`` changes between two ``clk`` edges less
        than two ``pclk`` periods after the request fell, which needs a

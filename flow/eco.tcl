@@ -9,12 +9,6 @@ set_dont_use $dont_use
 unset_dont_use $hold_cells
 set ::clock_tree_built 1
 
-# the rules round reads no constraints: the timer gives a net that a mode holds constant, such as a scan
-# enable, no real slew, yet the net switches in another mode and its slew counts in every one
-if {$mode ne "rules"} {
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -25,6 +19,16 @@ proc extract {name def} {
   read_routes $::results/$name.spef
 }
 extract ${from}_$mode $results/$from.def
+
+# the rules round reads no constraints: the timer gives a net that a mode holds constant, such as a scan
+# enable, no real slew, yet the net switches in another mode and its slew counts in every one. The others read
+# theirs on the extracted wires, because the port budgets count from the register nearest the mean clock arrival:
+# ranked on the placement's estimate, the pick at FF was clocked 5.5 ps later than sign-off's, which left an input
+# port's hold 3 ps short of the margin
+if {$mode ne "rules"} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # nets that the router left with a marker against other metal, in the first round only; markers against an
 # obstruction alone stay, since no wire mends them

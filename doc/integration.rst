@@ -14,6 +14,9 @@ constraints of release 1.1 (``716d18a``, tag ``v1.1``), whose replication
 skid register no longer takes ``rep_ready`` in its enable, and a denser
 M5 grid. Release 1.0 (``88a0851``, tag ``v1.0``) is the layout before
 the skid register's change.
+The RTL after release 1.2 gates the clocks of the registers that load rarely
+(Specification, section Clock gating); the figures of its layout stand in
+``runs/clock-gating.rst`` until it is released.
 Each table names the run that made its figures. ``make layout-figures`` runs ``scripts/layout_figures.tcl``
 on the final layout and writes ``figures.txt`` and ``figures.json``.
 

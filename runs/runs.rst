@@ -208,6 +208,29 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 88,085
      - 14,969
 
+   * - clock gating, first layout, clean checkout
+     - ``21ce67d``
+     - 16
+     - GDS, whole sign-off (PASS)
+     - +105.8 (sign-off: +111.4)
+     - 0.0
+     - +8.1 at FF (sign-off: +5.2, an input port)
+     - none
+     - 58
+     - 73,402
+     - 13,795
+   * - clock gating, constraints read on extracted wires in the ECO
+     - ``c600da8``
+     - 16
+     - GDS, sign-off's placement, routing, timing, power and IR checks
+     - +105.8 (sign-off: +111.4)
+     - 0.0
+     - +8.1 at FF (sign-off: +8.1, every mode)
+     - none
+     - 58
+     - 73,403
+     - 13,795
+
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
 
@@ -224,5 +247,7 @@ run of release 1.0), ``skid-enable.rst`` (the skid register's enable without rep
 trial after that release), ``release-1.1.rst`` (the rebuild, whole sign-off and release run
 of release 1.1, with that change), ``m5-straps.rst`` (M5 straps at half the pitch, trials
 after release 1.1, and the layout's extraction brought to sign-off's) and ``release-1.2.rst``
-(the rebuild, whole sign-off and release run of release 1.2). From ``ff438a3``
+(the rebuild, whole sign-off and release run of release 1.2), ``clock-gating-activity.rst``
+(the load enables of release 1.2's register groups, the reason for clock gating) and
+``clock-gating.rst`` (the gated layouts and their sign-off runs). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

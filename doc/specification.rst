@@ -697,7 +697,11 @@ The average of 0.10 um2 for other cells lies between a two-input NAND
 (0.058 um2) and an AO22 or XOR2 (0.131 um2), which suits a datapath of
 multiplexers and XOR trees. A/u is then 61,178 um2 and the formula gives
 288.49 um, so S is 289.44 um. Each quarter is 144.72 um on a side, the
-core of the L is 61,586 um2, and the design starts at 49.7%.
+core of the L is 61,586 um2, and the design started at 49.7%. The clock
+gates of release 1.3 took the hold multiplexers of about 10,600 registers
+out of the netlist (57,188 cells), which starts at 47.4% on the same
+outline. The outline is kept for the chip's floorplan, so the start stays
+under 50%, and the floorplan check lists this as a known miss.
 
 The VNI pair is 40.7 um wide and 166.6 um tall. Under a north strip of
 about 19 um it reaches 185.6 - S/2 um into the south-west quarter, which

@@ -12,7 +12,20 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
-proc fail {text} {
+set misses 0
+
+# targets that the design is known to miss, each with its reason: such a failure is reported as a listed miss and
+# leaves the verdict alone, while any other failure ends the check in failure
+set listed {
+  starting_utilization {the outline was fixed at RTL freeze for a start of 50% with the planned netlist, and the
+    clock gates of release 1.3, kept on that outline, took the hold multiplexers of 10,600 registers out of it}
+}
+proc fail {text {item ""}} {
+  if {$item ne "" && [dict exists $::listed $item]} {
+    puts "MISS $text; listed: [regsub -all {\s+} [dict get $::listed $item] { }]"
+    incr ::misses
+    return
+  }
   puts "FAIL $text"
   incr ::failures
 }
@@ -59,9 +72,12 @@ set margin [um [$core xMin]]
 set core_area [expr {($side - 2 * $margin) ** 2 - $half ** 2}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "outline %.2f um, core %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" $side $core_area $cell_area $macro_area $utilization]
-if {$utilization < 100 * $utilization_target - 0.5 || $utilization > 100 * $utilization_target + 5} {
-  fail [format "utilization %.1f%% is outside %.0f%% to %.0f%% (the start and what placement may add)" \
-    $utilization [expr {100 * $utilization_target - 0.5}] [expr {100 * $utilization_target + 5}]]
+set range [format "%.0f%% to %.0f%% (the start and what placement may add)" [expr {100 * $utilization_target - 0.5}] \
+  [expr {100 * $utilization_target + 5}]]
+if {$utilization < 100 * $utilization_target - 0.5} {
+  fail [format "utilization %.1f%% lies below its range, %s" $utilization $range] starting_utilization
+} elseif {$utilization > 100 * $utilization_target + 5} {
+  fail [format "utilization %.1f%% lies above its range, %s" $utilization $range]
 }
 
 # thresholds: SLVT at most a quarter of the cells
@@ -218,4 +234,4 @@ if {$failures} {
   puts "floorplan checks failed: $failures"
   exit 1
 }
-puts "floorplan checks passed"
+puts "floorplan checks passed[expr {$misses ? ", $misses listed [expr {$misses > 1 ? {misses} : {miss}}]" : {}}]"

@@ -11,8 +11,10 @@ memory test's, and put the saving of gating every group that pays at 17.0 mW, an
 bring the gates below the clock roots to 82 over 18,873 of the 23,990 registers. The egress
 skid register (about 1.0 mW of the estimate) stays ungated, because it loads on ``egr_ready``.
 
-Synthesis then gave 57,197 cells where release 1.2 had 75,222, since the gated registers lose
-their hold multiplexers.
+Synthesis then gave 57,188 cells where release 1.2 had 75,222, since the gated registers lose
+their hold multiplexers. On the outline fixed at RTL freeze the floorplan starts at 47.4%, under
+the specification's 50%, and the floorplan check, run in CI on the placed layout, now reports
+that as a listed miss with its reason (``5552e03``): the outline is kept, as release 1.3 asks.
 
 First layout of the gated RTL
 -----------------------------
@@ -100,7 +102,8 @@ from their centre (the parser's first-beat gate, whose 525 registers span the da
 farthest). The hold cells nearly doubled, most of them on scan hops between a gated branch and
 the next one on the chain.
 
-Every check of the first whole run passed, and the own checks passed on the same layout (scan
+Every check of the first whole run passed (135 minutes at eight jobs), and ``make signoff``
+went on to the own checks in the same clean clone, which passed (scan
 shift and order in the four instructions, wrapper with the WIR reload, memory test with the
 stuck bit in 20,551 cycles, four-state, and the unknown-input capture with 619 input boundary
 cells and no other cell unloading X, while the copy with a collar gate's enable on ``ing_valid``

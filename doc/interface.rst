@@ -33,12 +33,14 @@ unchanged, together with its sideband and descriptor, until it is taken.
 Ports
 =====
 
-The budget column gives the external delay that the surroundings use in
-the functional and memory-test modes, counted from the rising edge of the
-port's clock at the pin. What is left of the period, less 30 ps of
-uncertainty, is the slice's own share (see the Specification, section Port
-budgets). In the scan and serial modes every port has 40% of its clock's
-period. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs see 10 fF.
+The budget column gives the external delay that the surroundings use in the
+functional and memory-test modes, counted from the rising edge of the port's
+clock at the slice's registers, at the mean latency of its tree (Integration
+notes, section Insertion delay and skew). What is left of the period, less
+30 ps of uncertainty, is the slice's own share (see the Specification,
+section Port budgets). In the scan and serial modes every port has 40% of
+its clock's period. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs see
+10 fF.
 
 Clocks and resets
 -----------------
@@ -563,10 +565,10 @@ packets. Egress beats and descriptors are independent streams, and neither
 waits for the other. While ``egr_valid`` or ``rep_valid`` is low, the other outputs
 of that port carry no defined value, and the receiver must not use them.
 
-When the slice is idle, egress is ready and the first two beats of a
-packet come without a gap, its first beat is in the egress register 15
-cycles after the edge at which the first beat was taken. The Specification,
-section Pipeline, gives the schedule.
+When the slice is idle, egress is ready and the first three beats of a
+packet (all of them in a shorter packet) come without a gap, its first beat
+is in the egress register 15 cycles after the edge at which the first beat
+was taken. The Specification, section Pipeline, gives the schedule.
 
 Packet processing
 =================
@@ -747,10 +749,13 @@ parsed up to its inner frame, that is VXLAN, or Geneve with OPT within
 
 When the two ports of UDP_PORTS are set equal, a packet to that port is
 VXLAN. The option walk goes from option to option until it arrives at byte
-OPT of the option area. An option is a 4-byte header of class, type and a
-5-bit length, followed by four times that length in bytes. S is the outer
-header length, ``14 + 4 * tags + (20 or 40) + 8 + 8 + OPT``, and is always
-even. The last row can only occur when ``OPT_BYTES`` is 40 or more.
+OPT of the option area. It sees only the first 128 bytes of the packet, so
+an option whose header starts at byte 126 or later is not judged, and the
+packet takes exception 1 by the last row. An option is a 4-byte header of
+class, type and a 5-bit length, followed by four times that length in
+bytes. S is the outer header length,
+``14 + 4 * tags + (20 or 40) + 8 + 8 + OPT``, and is always even. The last
+row can only occur when ``OPT_BYTES`` is 40 or more.
 
 The VNI table is read in both ways at the two hashes of the 24-bit VNI:
 
@@ -1169,10 +1174,11 @@ Requests that meet
        whole, fixed when its template is read. A packet that read the old
        template leaves with it after the rewrite.
    * - Configuration write and packets in flight
-     - Each packet uses the old or the new value of each register
+     - Each packet uses the old or the new value of each register field
        throughout, and its IPv4 checksum matches the header it is sent
-       with. Registers written by separate accesses can take effect between
-       the samples of one packet.
+       with. Fields written by separate accesses, and the hop limit and
+       meter_encap of TUNNEL_CTRL, can take effect between the samples of
+       one packet.
    * - Counter read and an increment
      - The value read is the counter at one ``clk`` edge. An increment at
        that edge is either included or not, and is never lost.

@@ -391,8 +391,8 @@ arbitrary. After WS_EXTEST, WS_INTEST_SCAN, WP_INTEST or WP_EXTEST every
 flop holds test data, and shifting also clocks the macros with whatever
 commands the chains hold, so ``rst_n`` and ``presetn`` must be asserted
 and every table written again before functional use. A memory test that
-completes leaves every row at zero, so after WS_MBIST the tables must be
-written again too.
+completes leaves every row at zero and the template lengths unchanged, so
+after WS_MBIST the tables must be written again too.
 
 Test
 ====

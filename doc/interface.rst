@@ -82,9 +82,11 @@ Clocks and resets
      - asynchronous
      - APB reset, active low.
 
-No two of the three clocks are related. Each reset is asserted
-asynchronously and released through a synchronizer of its own domain.
-``wrck`` and ``wrstn`` belong to the serial test port.
+No two of the three clocks are related. Each clock may run slower than its
+period in the table, as long as the ``clk`` period stays at most a quarter
+of the ``pclk`` period. Each reset is asserted asynchronously and released
+through a synchronizer of its own domain. ``wrck`` and ``wrstn`` belong to
+the serial test port.
 
 Ingress
 -------
@@ -587,7 +589,8 @@ the destination and source MAC addresses, up to two VLAN tags (TPID 0x8100
 or 0x88A8 at the ethertype position) and the final ethertype. An inner IPv4
 header has ethertype 0x0800 and version 4, and its ECN is the low two bits
 of its second byte. An inner IPv6 header has ethertype 0x86DD and version 6,
-and its ECN is the low two bits of the traffic class.
+and its ECN is the low two bits of the traffic class. An encapsulation frame
+is never malformed and takes no parser exception.
 
 The bridge domain is ``ing_bd``. Its attribute word and bitmap are in row
 ``ing_bd[9:2]``, word ``ing_bd[1:0]``, of their tables. ``ing_dest`` selects
@@ -1091,7 +1094,8 @@ Fields
      - core_reset: the core is in reset (``rst_n`` as seen on ``pclk``)
    * - STATUS
      - [1]
-     - busy: a forwarded access or a table access is in progress
+     - busy: a forwarded access or a table access is in progress, or its
+       request and acknowledge have not both returned low yet
    * - SRC_MAC_HI
      - [15:0]
      - MAC bytes 0 and 1, byte 0 in [15:8]
@@ -1194,9 +1198,11 @@ Requests that meet
      - Local registers are unaffected. While STATUS.core_reset is 1,
        forwarded accesses and TABLE_CMD writes end with an error and no
        effect. If ``rst_n`` asserts during an access, that access ends with
-       an error. A write it carried may have taken effect, whole, before the
-       reset, and a table row written by it holds the old or the new
-       contents whole.
+       an error, unless its acknowledge reaches the ``pclk`` side before
+       STATUS.core_reset rises, up to three ``pclk`` cycles after ``rst_n``
+       falls; it then completes normally. A write it carried may have taken
+       effect, whole, before the reset, and a table row written by it holds
+       the old or the new contents whole.
    * - First access after ``rst_n`` ends
      - STATUS.core_reset falls a few ``pclk`` cycles after ``rst_n`` rises.
        An access that starts before it falls either ends with an error and
@@ -1238,8 +1244,8 @@ Resets at the ports
        ``rep_valid`` and ``mtr_req_valid`` are low, so a packet on offer
        can be cut short and its receiver must discard it. Configuration
        registers and counters return to their reset values. The meter
-       response to a request made before the reset is ignored. A few
-       cycles after release ``ing_ready`` rises, and the first packet
+       response to a request made before the reset is ignored. ``ing_ready``
+       rises within six ``clk`` cycles of the release, and the first packet
        offered is then processed normally.
    * - ``presetn``
      - APB as described above. Traffic and the ``clk`` side are unaffected.
@@ -1368,8 +1374,10 @@ run takes 20,480 access cycles and a short tail, under 22,000 ``clk``
 cycles. Leaving WS_MBIST and loading it again starts a new run, which
 clears the failure record.
 
-The result register has 17 bits. It captures the result at a capture edge
-and shifts bit 0 out first.
+The result register has 17 bits. It captures the result at a capture
+edge, taking done and fail through a two-flop synchronizer on ``wrck``, so
+a capture shows them as they were two ``wrck`` edges before. It shifts
+bit 0 out first.
 
 .. list-table::
    :header-rows: 1

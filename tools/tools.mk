@@ -254,6 +254,32 @@ four-state-rtl:
 	done < $(FOUR_STATE_RTL)/runs.txt; \
 	[ $$failed -eq 0 ]
 
+# directed benches of the RTL in four states, each a top of its own beside the stand-in cells. A run passes only
+# if it ends with TEST PASS, the simulator exits 0 and it reports no error.
+DIRECTED ?= $(FLOW_BUILD)/directed
+.PHONY: tb-reset-access tb-clock-switch
+
+# $(1) bench top
+define directed_run
+@mkdir -p $(DIRECTED)
+@log=$(DIRECTED)/$(1).log; \
+  $(POPPY_SIM) -f tests/four_state_rtl/sources.f $(RTL_FILES) tb/$(1).sv --top $(1) > $$log 2>&1 < /dev/null; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && grep -qx "TEST PASS" $$log && ! grep -q "^ERROR:" $$log; then \
+    echo "$(1): PASS"; \
+  else \
+    echo "$(1): FAIL (exit $$status, $$(grep -c "^ERROR:" $$log) errors), log in $$log"; \
+    grep -E "^ERROR:|^TEST " $$log | head -5; \
+    exit 1; \
+  fi
+endef
+
+tb-reset-access:
+	$(call directed_run,reset_access_tb)
+
+tb-clock-switch:
+	$(call directed_run,clock_switch_tb)
+
 # the chain and instruction description from the stitched layout, and the shift simulation through every chain
 SCAN_BUILD ?= $(FLOW_BUILD)/scan
 .PHONY: scan-description scan-shift

@@ -263,9 +263,13 @@ through a two-flop synchronizer, takes the response and lowers the request,
 and the ``clk`` side lowers the acknowledge once it sees the request low.
 
 Two rules keep the handshake whole across a reset of one side. After
-``rst_n`` the ``clk`` side carries out no request until it has seen the
-request low once, so a request from before the reset is never carried
-out. After ``presetn`` the ``pclk`` side holds its request low until it
+``rst_n`` the ``clk`` side carries out no request until the ``pclk`` side's
+core reset has come and gone and the request has then been low once, so a
+request from before the reset is never carried out. The ``pclk`` side
+learns of ``rst_n`` through its own synchronizer, up to three ``pclk``
+edges after the pin, which can be after a short pulse has already left the
+``clk`` side's reset. The ``clk`` side therefore takes the ``pclk`` side's
+core reset through a two-flop synchronizer and waits for it. After ``presetn`` the ``pclk`` side holds its request low until it
 sees the acknowledge low, and the acknowledge synchronizer has no reset, so
 an acknowledge left over from an abandoned access is never taken for a new
 one.
@@ -277,8 +281,8 @@ Each reset pin is asserted asynchronously and released through a
 ``vgw_reset_sync`` of its domain. The synchronizer asserts its two
 asynchronous flops at once, releases them over two clock edges, and ends in
 two ordinary flops whose output is the synchronous reset of the domain. The
-domain's reset therefore asserts and releases only at its own clock edge,
-three to four cycles after the pin changes. This keeps a staged APB access
+domain's reset therefore asserts and releases only at its own clock edges,
+at the second edge after the pin falls and at the fourth after it rises. This keeps a staged APB access
 or a macro write from seeing reset at some flops and not at others. The
 ASAP7 scan flops lack an asynchronous clear, which is why the logic uses
 synchronous resets. Only the WIR is cleared directly by its pin. Its flops

@@ -588,6 +588,7 @@ module vgw_slice
     .clk(clk_core),
     .rst(rst),
     .scan_en(scan_enable),
+    .core_reset_apb(core_reset_p),
     .access_req(access_req),
     .access_table(access_table),
     .access_write(access_write),

@@ -4,6 +4,7 @@ module vgw_table_access
   input logic clk,
   input logic rst,
   input logic scan_en,
+  input logic core_reset_apb,
 
   input logic access_req,
   input logic access_table,
@@ -106,6 +107,8 @@ module vgw_table_access
 
   state_t state;
   logic request_seen;
+  logic apb_reset_seen;
+  logic apb_reset_pending;
 
   vgw_sync #(
     .WIDTH(1)
@@ -114,6 +117,25 @@ module vgw_table_access
     .d(access_req),
     .q(request_seen)
   );
+
+  // The pclk side can learn of rst_n up to three pclk edges after this side has left it, and until then it can
+  // still raise the request of an access from before the reset. After its own reset this side therefore waits
+  // until it has seen the pclk side's reset come and go, and then for the request to be low.
+  vgw_sync #(
+    .WIDTH(1)
+  ) u_apb_reset_sync (
+    .clk(clk),
+    .d(core_reset_apb),
+    .q(apb_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apb_reset_pending <= 1'b1;
+    end else if (apb_reset_seen) begin
+      apb_reset_pending <= 1'b0;
+    end
+  end
 
   // captured request
   logic table_op;
@@ -211,7 +233,7 @@ module vgw_table_access
       drop_clear <= '0;
       case (state)
         ARM: begin
-          if (!request_seen) begin
+          if (!apb_reset_pending && !apb_reset_seen && !request_seen) begin
             state <= IDLE;
           end
         end

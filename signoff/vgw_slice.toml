@@ -98,13 +98,13 @@ reason = "IEEE 1500 asks for WS_BYPASS while wrstn is low even with wrck stopped
 # handshake of table and configuration accesses, and the memory test result
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.access_req", "u_table_access.access_ack", "u_mbist.done", "u_mbist.fail"]
-reason = "request and acknowledge of the four-phase handshake; memory test done and fail flags, static once the run ends"
+from = ["u_apb.access_req", "u_table_access.access_ack", "u_core_reset_sync.rst", "u_mbist.done", "u_mbist.fail"]
+reason = "request and acknowledge of the four-phase handshake; the pclk side's core reset, which the clk side waits for after its own reset; memory test done and fail flags, static once the run ends"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.access_write", "u_apb.access_strobe", "u_apb.access_table", "u_apb.stage", "u_apb.access_register", "u_apb.hold_data"]
-reason = "access fields held stable from before the request rises until the acknowledge is seen; the clk side captures them on the synchronized request"
+reason = "access fields set one pclk cycle before the request rises and changed again only after the acknowledge is seen or by presetn; the clk side captures them on the synchronized request within one pclk cycle of its rise, at a clk period of at most a quarter of the pclk period (Interfaces, section Clocks and resets), and presetn clears the staging register at the third pclk edge after it falls at the earliest"
 
 [[crossing]]
 scheme = "qualified"

@@ -1323,7 +1323,9 @@ rising edge.
      - The WIR shift register moves one bit toward ``wso``. Bit 0 is the
        bit next to ``wso``, so an instruction is shifted in bit 0 first.
    * - ``selectwir`` and ``updatewr``
-     - The instruction in the shift register takes effect.
+     - The instruction in the shift register takes effect. After an update
+       that leaves WS_EXTEST or WS_INTEST_SCAN, ``clk`` and ``pclk`` reach
+       their registers again from the next rising edge of ``wrck``.
    * - ``selectwir`` and ``capturewr``
      - No action. The boundary register and the chains hold, and so do the
        output pins, whatever the instruction.

@@ -538,6 +538,17 @@ shifted pattern. While ``selectwir`` is high only the WIR operates, so an
 instruction load neither shifts nor captures the chains, and the boundary
 outputs hold still. The gate is held open in every other instruction.
 
+A mux select changes only while its gate is closed, since a select that
+moves under an open gate can pass a partial or extra edge. An update that
+enters or leaves WS_EXTEST or WS_INTEST_SCAN closes both gates at its own
+edge. The select register, clocked on the falling edge of ``wrck``, follows
+half a period later, while ``wrck`` is low, so the mux output can only fall
+or stay low as it changes. On the way back to ``clk`` and ``pclk`` the gates
+open again at the next rising edge of ``wrck``. Leaving by ``wrstn`` clears
+the select at once without this sequence, which is harmless because every
+flop holds test data after a test instruction and ``rst_n`` must follow
+(Integration notes, section Resets).
+
 Chains
 ------
 

@@ -44,6 +44,9 @@ module vgw_wrapper_ctrl
   logic intest_serial;
   logic mbist_selected;
   logic parallel;
+  logic clock_select_next;
+  logic clock_select_seen;
+  logic clock_switching;
   logic wp_intest;
   logic bypass_selected;
   logic bypass;
@@ -74,14 +77,35 @@ module vgw_wrapper_ctrl
       instruction <= WS_BYPASS;
       test_mode <= 1'b0;
       memory_test <= 1'b0;
-      clock_select <= 1'b0;
+      clock_select_next <= 1'b0;
     end else if (selectwir && updatewr) begin
       instruction <= next_instruction;
       test_mode <= (next_instruction != WS_BYPASS);
       memory_test <= (next_instruction == WS_MBIST);
-      clock_select <= (next_instruction == WS_EXTEST) || (next_instruction == WS_INTEST_SCAN);
+      clock_select_next <= (next_instruction == WS_EXTEST) || (next_instruction == WS_INTEST_SCAN);
     end
   end
+
+  // The clock muxes switch only behind closed gates. The gates close at the update edge, the select follows at
+  // the falling edge after it, while wrck is low, and on the way back to clk and pclk the gates open one rising
+  // edge later.
+  always_ff @(negedge wrck or negedge wrstn) begin
+    if (!wrstn) begin
+      clock_select <= 1'b0;
+    end else begin
+      clock_select <= clock_select_next;
+    end
+  end
+
+  always_ff @(posedge wrck or negedge wrstn) begin
+    if (!wrstn) begin
+      clock_select_seen <= 1'b0;
+    end else begin
+      clock_select_seen <= clock_select;
+    end
+  end
+
+  assign clock_switching = (clock_select_next != clock_select) || (!clock_select && clock_select_seen);
 
   // decode
   assign extest_serial = (instruction == WS_EXTEST);
@@ -94,10 +118,10 @@ module vgw_wrapper_ctrl
 
   // clock gate and scan enable; while selectwir is high only the WIR operates, so wrck reaches neither tree
   always_comb begin
-    clock_enable = 1'b1;
+    clock_enable = !clock_switching;
     scan_enable = 1'b0;
     if (clock_select) begin
-      clock_enable = !selectwir && (shiftwr || capturewr);
+      clock_enable = !clock_switching && !selectwir && (shiftwr || capturewr);
       scan_enable = shiftwr;
     end else if (parallel) begin
       scan_enable = wpc_shift;

@@ -15,6 +15,7 @@ set_case_analysis 1 [get_pins {u_wrapper_ctrl.instruction[1]*/QN}]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.instruction[2]*/QN}]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.test_mode*/QN}]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.memory_test*/QN}]
+set_case_analysis 1 [get_pins {u_wrapper_ctrl.parallel_select*/QN}]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.clock_select*/QN}]
 
 # drivers and loads

@@ -13,6 +13,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.instruction[2]*/QN}]
 set_case_analysis 0 [get_pins {u_wrapper_ctrl.test_mode*/QN}]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.memory_test*/QN}]
+set_case_analysis 1 [get_pins {u_wrapper_ctrl.parallel_select*/QN}]
 set_case_analysis 0 [get_pins {u_wrapper_ctrl.clock_select*/QN}]
 
 # wrck reaches the core and apb trees through the clock muxes; as clocks of their own they are made only once

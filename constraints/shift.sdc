@@ -8,11 +8,10 @@ create_clock -name wrck -period 20000 [get_ports wrck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# mode: the instruction register holds WP_INTEST (011) with its test flag high, and the parallel port's
-# scan enable is high (QN pins carry the inverted bits)
-set_case_analysis 0 [get_pins {u_wrapper_ctrl.instruction[0]*/QN}]
-set_case_analysis 0 [get_pins {u_wrapper_ctrl.instruction[1]*/QN}]
-set_case_analysis 1 [get_pins {u_wrapper_ctrl.instruction[2]*/QN}]
+# mode: the instruction register holds WP_INTEST (011) or WP_EXTEST (100), so the parallel flag and the test flag
+# are high and the clock selects low, and the parallel port's scan enable is high. The instruction bits stay free,
+# which times the chain ends and ready paths of both instructions (QN pins carry the inverted bits).
+set_case_analysis 0 [get_pins {u_wrapper_ctrl.parallel_select*/QN}]
 set_case_analysis 0 [get_pins {u_wrapper_ctrl.test_mode*/QN}]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.memory_test*/QN}]
 set_case_analysis 1 [get_pins {u_wrapper_ctrl.clock_select*/QN}]

@@ -339,10 +339,10 @@ Modes
      - WIR in WS_BYPASS, scan enable 0
    * - ``shift``
      - clk 10 ns, pclk 10 ns
-     - WP_INTEST, scan enable 1
+     - WP_INTEST or WP_EXTEST, scan enable 1
    * - ``capture``
      - clk 10 ns, pclk 10 ns
-     - WP_INTEST, scan enable 0
+     - WP_INTEST or WP_EXTEST, scan enable 0
    * - ``mbist``
      - clk 0.943 ns, pclk 10 ns, wrck 20 ns
      - WS_MBIST, macros on the memory-test path

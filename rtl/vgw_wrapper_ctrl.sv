@@ -43,7 +43,7 @@ module vgw_wrapper_ctrl
   logic extest_serial;
   logic intest_serial;
   logic mbist_selected;
-  logic parallel;
+  logic parallel_select;
   logic clock_select_next;
   logic clock_select_seen;
   logic clock_switching;
@@ -77,11 +77,13 @@ module vgw_wrapper_ctrl
       instruction <= WS_BYPASS;
       test_mode <= 1'b0;
       memory_test <= 1'b0;
+      parallel_select <= 1'b0;
       clock_select_next <= 1'b0;
     end else if (selectwir && updatewr) begin
       instruction <= next_instruction;
       test_mode <= (next_instruction != WS_BYPASS);
       memory_test <= (next_instruction == WS_MBIST);
+      parallel_select <= (next_instruction == WP_INTEST) || (next_instruction == WP_EXTEST);
       clock_select_next <= (next_instruction == WS_EXTEST) || (next_instruction == WS_INTEST_SCAN);
     end
   end
@@ -112,7 +114,6 @@ module vgw_wrapper_ctrl
   assign intest_serial = (instruction == WS_INTEST_SCAN);
   assign mbist_selected = (instruction == WS_MBIST);
   assign wp_intest = (instruction == WP_INTEST);
-  assign parallel = wp_intest || (instruction == WP_EXTEST);
   assign bypass_selected = !extest_serial && !intest_serial && !mbist_selected;
   assign internal_test = wp_intest || intest_serial;
 
@@ -123,7 +124,7 @@ module vgw_wrapper_ctrl
     if (clock_select) begin
       clock_enable = !clock_switching && !selectwir && (shiftwr || capturewr);
       scan_enable = shiftwr;
-    end else if (parallel) begin
+    end else if (parallel_select) begin
       scan_enable = wpc_shift;
     end
   end
@@ -169,7 +170,7 @@ module vgw_wrapper_ctrl
   always_comb begin
     bnd_si = '0;
     wpo = '0;
-    if (parallel) begin
+    if (parallel_select) begin
       bnd_si = wpi;
       wpo = wp_intest ? core_so : bnd_so;
     end else if (extest_serial) begin

@@ -92,7 +92,7 @@ reason = "apb reset, released through a synchronizer in pclk"
 [[crossing]]
 scheme = "other"
 from = ["wrstn"]
-to = ["u_wrapper_ctrl.clock_select", "u_wrapper_ctrl.clock_select_next", "u_wrapper_ctrl.clock_select_seen", "u_wrapper_ctrl.instruction", "u_wrapper_ctrl.instruction_shift", "u_wrapper_ctrl.memory_test", "u_wrapper_ctrl.test_mode"]
+to = ["u_wrapper_ctrl.clock_select", "u_wrapper_ctrl.clock_select_next", "u_wrapper_ctrl.clock_select_seen", "u_wrapper_ctrl.instruction", "u_wrapper_ctrl.instruction_shift", "u_wrapper_ctrl.memory_test", "u_wrapper_ctrl.parallel_select", "u_wrapper_ctrl.test_mode"]
 reason = "IEEE 1500 asks for WS_BYPASS while wrstn is low even with wrck stopped, so the instruction register takes wrstn as an asynchronous clear; its outputs change only at an instruction update and reach clk through synchronizers"
 
 # handshake of table and configuration accesses, and the memory test result

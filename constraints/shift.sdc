@@ -73,3 +73,7 @@ set_false_path -hold -from $resets
 # memory test result: done and fail cross through a synchronizer, macro and address are static once done is seen
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks wrck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks wrck]
+
+# The chains reach wso only in the serial instructions. The parallel flag is loaded at the same update as the
+# instruction and is high only with WP_INTEST or WP_EXTEST, so here wso shows WBY and no clk or pclk register.
+set_false_path -from [get_clocks {clk pclk}] -to [get_ports wso]

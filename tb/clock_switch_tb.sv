@@ -333,6 +333,21 @@ module clock_switch_tb;
     end
   end
 
+  // The shift and capture constraints take the parallel flag for the decode of WP_INTEST and WP_EXTEST, and
+  // declare the chains' paths to wso false on it.
+  int flag_mismatches = 0;
+
+  always @(negedge wrck) begin
+    if (wrstn === 1'b1 && dut.u_wrapper_ctrl.parallel_select !== (dut.u_wrapper_ctrl.instruction == WP_INTEST
+        || dut.u_wrapper_ctrl.instruction == WP_EXTEST)) begin
+      flag_mismatches++;
+      if (flag_mismatches <= 6) begin
+        $error("parallel flag %b with instruction %b", dut.u_wrapper_ctrl.parallel_select,
+               dut.u_wrapper_ctrl.instruction);
+      end
+    end
+  end
+
   // every reset low, then released, and the slice idle in WS_BYPASS with ing_ready high
   task automatic reset_slice();
     int waited;
@@ -469,11 +484,11 @@ module clock_switch_tb;
         end
       end
     end
-    $display("%0d cases, %0d failed", cases, failed_cases);
-    if (failed_cases == 0) begin
+    $display("%0d cases, %0d failed, %0d parallel flag mismatches", cases, failed_cases, flag_mismatches);
+    if (failed_cases == 0 && flag_mismatches == 0) begin
       $display("TEST PASS");
     end else begin
-      $display("TEST FAIL: %0d cases", failed_cases);
+      $display("TEST FAIL: %0d cases, %0d parallel flag mismatches", failed_cases, flag_mismatches);
     end
     $finish;
   end

@@ -118,10 +118,23 @@ reason = "failing macro and address, static once the run is done; captured only 
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.stage"]
+from = ["u_apb.hold_data", "u_apb.pwrite_q", "u_apb.paddr_q"]
 to = ["wpo"]
 modes = ["capture"]
-reason = "chain 14 ends on a pclk staging register, so that chain 15 begins on its own clock; the tester does not sample wpo in the capture cycle"
+reason = "chain 14's core segment ends on a pclk register, so that chain 15 begins on its own clock, and the boundary segments of chains 14 and 15 end on APB port registers; the tester does not sample wpo in the capture cycle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.bist_valid", "u_apb.paddr_q"]
+to = ["wso"]
+modes = ["capture"]
+reason = "the chains reach wso only in the serial instructions; the parallel flag that the capture mode holds high is loaded at the same update as the instruction and is high only in WP_INTEST and WP_EXTEST, so wso shows WBY, which the clock-switch bench checks at every falling wrck edge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_wrapper_ctrl.instruction"]
+modes = ["capture"]
+reason = "the instruction changes only at an update with selectwir high, which the tester gives before it loads the chains; through a parallel test it holds WP_INTEST or WP_EXTEST, and the capture mode leaves its bits free to time both"
 
 # registers that synthesis joins
 [[retimed]]

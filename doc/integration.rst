@@ -233,8 +233,10 @@ was written in a session of its own corner from the functional mode's
 constraints without their driving cells. The models leave out the clock
 crossings' exceptions, which can only make them tighter. A second model
 for each corner (``vgw_slice_shift_ss.lib`` and the like) is written from
-the shift mode's constraints and times the parallel test port: ``wpi[15]``
-and ``wpo[14]`` against ``pclk`` and the other bits against ``clk``.
+the shift mode's constraints and times the parallel test port in WP_INTEST
+and WP_EXTEST: ``wpi[15]`` and ``wpo[14]`` against ``pclk``, ``wpo[15]``
+against ``clk`` in WP_INTEST and ``pclk`` in WP_EXTEST, and the other bits
+against ``clk``.
 
 ``wpc_shift`` has no arc in any model, because every mode holds it
 constant. It must settle at least one scan clock period before the first

@@ -274,8 +274,21 @@ define directed_run
   fi
 endef
 
+# then on a copy whose reset wait flag toggles while the pclk side's reset is unseen (sign-off's mutant 95), which
+# must end with TEST FAIL
+TOGGLED = $(DIRECTED)/pending_toggles
 tb-reset-access:
 	$(call directed_run,reset_access_tb)
+	@rm -rf $(TOGGLED) && mkdir -p $(TOGGLED) && cp -r rtl $(TOGGLED)/ \
+	  && patch -s -d $(TOGGLED) -p1 < tests/reset_access/pending_toggles.patch
+	@log=$(TOGGLED)/reset_access_tb.log; \
+	  $(POPPY_SIM) -f tests/four_state_rtl/sources.f $(addprefix $(TOGGLED)/,$(RTL_FILES)) tb/reset_access_tb.sv \
+	    --top reset_access_tb > $$log 2>&1 < /dev/null; \
+	  if grep -q "^TEST FAIL" $$log; then \
+	    echo "reset_access_tb with the wait flag toggling: fails as it must, $$(grep -m1 ' cases, ' $$log)"; \
+	  else \
+	    echo "reset_access_tb did not fail with the wait flag toggling, log in $$log"; exit 1; \
+	  fi
 
 tb-clock-switch:
 	$(call directed_run,clock_switch_tb)

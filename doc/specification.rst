@@ -973,11 +973,11 @@ The memory-test run injects one stuck bit through the macro models (bit 17
 of ``u_vni1`` address 1365 held at 0), and the bench expects the finished
 test to report that macro and address.
 
-Sign-off draws its mutants from the RTL, so the draw changed with the clock
-gates. Four mutants of the draw on the gated RTL survive the testbench. The
-project's own tests catch two of them, and the other two cannot be told
-from the design at the ports within this specification. A third mutant of
-that kind, drawn for release 1.2, is kept in the table.
+Sign-off draws its mutants from the RTL, so the draw changes with it. Five
+mutants of the draw on the present RTL survive the testbench. The project's
+own tests catch three of them, and the other two cannot be told from the
+design at the ports within this specification. A third mutant of that kind,
+drawn for release 1.2, is kept in the table.
 
 .. list-table::
    :header-rows: 1
@@ -995,6 +995,13 @@ that kind, drawn for release 1.2, is kept in the table.
      - That collar then never compares, and the testbench's stuck bit is
        in ``u_vni1``. ``make mbist-macros`` runs the memory test with a
        stuck bit in each of the nine macros, and fails on this mutant.
+   * - the clear of ``u_table_access.apb_reset_pending`` inverted, so that
+       the flag toggles while the ``pclk`` side's reset is unseen
+     - The ``clk`` side then leaves ARM one cycle after its own reset, as if
+       it did not wait, which matters only for a request raised between the
+       two sides' resets. The testbench's resets meet no access in that
+       window. ``make tb-reset-access`` fails 301 of its 840 cases on this
+       mutant.
    * - ``u_mbist.drain[2]`` stuck at 1
      - ``done`` rises four cycles earlier after the last read. A failure
        could arrive after it only from the last three reads of the last

@@ -110,5 +110,23 @@ handoff:
 handoff-read: $(HANDOFF_READ)/database.def $(HANDOFF_SESSIONS)
 	$(PYTHON) scripts/read_handoff.py $(HANDOFF) --constraints constraints --database-def $< --sessions $(HANDOFF_READ)
 
+# scan-out paths of the parallel external test, from the last cell of each boundary segment to wpo, in the shift and
+# capture modes, and the capture paths from the ready pins into the logic that they hold, each mode and corner in a
+# session of its own. EXTEST_DEF may name the routed DEF, SHIFT_SDC and CAPTURE_SDC other constraints.
+EXTEST_DEF ?= $(FLOW_BUILD)/place.def
+EXTEST_OUT ?= $(FLOW_BUILD)/extest_timing/$(basename $(notdir $(EXTEST_DEF)))
+SHIFT_SDC ?= constraints/shift.sdc
+CAPTURE_SDC ?= constraints/capture.sdc
+.PHONY: extest-timing
+extest-timing: $(EXTEST_DEF:.def=.odb)
+	@mkdir -p $(EXTEST_OUT) && rm -f $(EXTEST_OUT)/*.dict $(EXTEST_OUT)/*.rpt
+	@for part in shift:ss shift:ff capture:ss capture:ff; do \
+	  mode=$${part%:*}; corner=$${part#*:}; sdc=$$([ $$mode = shift ] && echo $(SHIFT_SDC) || echo $(CAPTURE_SDC)); \
+	  log=$(EXTEST_OUT)/$${mode}_$$corner.log; \
+	  PART=$$part SDC=$$sdc DEF=$(EXTEST_DEF) OUT=$(EXTEST_OUT) THREADS=$(THREADS) \
+	    openroad -no_splash -exit tb/extest_timing.tcl > $$log 2>&1 || tail -3 $$log; \
+	done
+	@PART=report DEF=$(EXTEST_DEF) OUT=$(EXTEST_OUT) tclsh tb/extest_timing.tcl
+
 clean:
 	rm -rf build/vgw_slice

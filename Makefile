@@ -59,7 +59,7 @@ bumps-check: build/vgw_slice/floorplan.odb scripts/bumps.py
 	diff signoff/bumps.toml build/vgw_slice/bumps.toml
 
 # what CI runs on every landing
-ci: tools-check model-test cases-check bench mutants clock-gates mbist-macros four-state-rtl tb-reset-access tb-clock-switch flow-ci bumps-check
+ci: tools-check model-test cases-check bench mutants clock-gates mbist-macros four-state-rtl tb-reset-access tb-clock-switch flow-ci extest-timing bumps-check
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks on the final netlist
 FINAL = build/vgw_slice/layout/final.v

@@ -230,6 +230,28 @@ clock tree exists. Area is standard cells without taps, macros apart (16,741 um2
      - 58
      - 73,403
      - 13,795
+   * - repairs, instruction bits free in shift and capture (first layout)
+     - ``8d7b75e``
+     - 16
+     - ECO: shift and capture -7,409 ps on chain 15's end to wso; stopped
+     - +109.0
+     - -7,409 (shift, capture)
+     - +8.1 at FF
+     - none
+     - 58
+     - not finished
+     - not finished
+   * - repairs, chain paths to wso false in shift and capture
+     - ``f3843b8``; whole sign-off from a clean clone of ``5262a08`` (PASS)
+     - 16
+     - GDS, whole sign-off (first run FAIL on crossings only, then PASS)
+     - +109.0 (sign-off: +108.1)
+     - 0.0
+     - +8.1 at FF (sign-off: +8.0, every mode)
+     - none
+     - 58
+     - 72,879
+     - 13,720
 
 From the clock tree on, hold is at FF with propagated clocks, and the first route's figures are
 the layout tool's own, with sign-off's in brackets.
@@ -249,5 +271,6 @@ of release 1.1, with that change), ``m5-straps.rst`` (M5 straps at half the pitc
 after release 1.1, and the layout's extraction brought to sign-off's) and ``release-1.2.rst``
 (the rebuild, whole sign-off and release run of release 1.2), ``clock-gating-activity.rst``
 (the load enables of release 1.2's register groups, the reason for clock gating) and
-``clock-gating.rst`` (the gated layouts and their sign-off runs). From ``ff438a3``
+``clock-gating.rst`` (the gated layouts and their sign-off runs) and ``repairs.rst`` (the
+reset handshake, the serial clock switch and WP_EXTEST timing, laid out and signed off). From ``ff438a3``
 on, cells are counted as sign-off counts placed cells, without fillers.

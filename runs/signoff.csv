@@ -6,16 +6,16 @@ vgw_slice,bench_mbist_window_end_ns,11525.3
 vgw_slice,bench_mbist_window_start_ns,11421.6
 vgw_slice,bench_window_end_ns,10211.7
 vgw_slice,bench_window_start_ns,9003.8
-vgw_slice,cell_area_um2,13795
+vgw_slice,cell_area_um2,13719.6
 vgw_slice,core_area_um2,82529.8
 vgw_slice,die_area_um2,83775.5
-vgw_slice,excepted_endpoints,2684
-vgw_slice,exceptions,57
-vgw_slice,hold_slack_ns,0.008103
+vgw_slice,excepted_endpoints,2784
+vgw_slice,exceptions,58
+vgw_slice,hold_slack_ns,0.008046
 vgw_slice,max_delays_ns,0.943
 vgw_slice,period_ns,0.943
-vgw_slice,power_mw,82.7632
-vgw_slice,setup_slack_ns,0.11141
-vgw_slice,synth_cells,57188
-vgw_slice,timed_endpoints,272140
-vgw_slice,wire_length_um,891933
+vgw_slice,power_mw,82.4324
+vgw_slice,setup_slack_ns,0.108091
+vgw_slice,synth_cells,57994
+vgw_slice,timed_endpoints,272179
+vgw_slice,wire_length_um,886116

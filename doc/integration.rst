@@ -381,8 +381,8 @@ must therefore:
    Test-Logic-Reset,
 #. start ``clk`` and ``pclk``, and after 4 cycles of each release
    ``presetn`` and ``rst_n`` in either order,
-#. poll STATUS until core_reset reads 0, which happens a few ``pclk``
-   cycles after ``rst_n`` rises,
+#. poll STATUS until core_reset reads 0, which happens at the fourth
+   ``pclk`` edge after ``rst_n`` rises,
 #. write the configuration registers,
 #. write every row of ``vni0``, ``vni1``, ``nh0``, ``nh1`` and ``attr``,
    with the valid bit clear where a row is unused, and the rows of the

@@ -1204,7 +1204,8 @@ Requests that meet
        effect, whole, before the reset, and a table row written by it holds
        the old or the new contents whole.
    * - First access after ``rst_n`` ends
-     - STATUS.core_reset falls a few ``pclk`` cycles after ``rst_n`` rises.
+     - STATUS.core_reset falls at the fourth ``pclk`` edge after ``rst_n``
+       rises.
        An access that starts before it falls either ends with an error and
        no effect, or is completed normally. A request from before the
        reset is never carried out after it. Software waits for

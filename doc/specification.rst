@@ -304,7 +304,8 @@ APB side knows that the core is in reset. No reset clears the macros.
      - Datapath, lookups, queues, credits, counters and configuration
        registers are cleared and packets in flight are lost. ``ing_ready``
        is low and the egress, replication and meter outputs are not valid.
-       APB accesses to the ``clk`` side end with an error. The APB side and
+       APB accesses to the ``clk`` side end with an error, unless their
+       acknowledge reached the APB side first. The APB side and
        the WIR are unaffected.
    * - ``presetn``
      - ``pclk``
